@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed by readers who had only the requirements and the plan.
+Each finding below is a case that fails on the plan as first written, with
+the change that the plan took and the test or run that covers it. Findings
+R1 to R11 come from the first review of the plan, C1 to C4 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Rows extracted in sorted order wait for the slowest offset line: line
+       L+1 returns at cycle 91 and L at 140, so L+1's rows wait 49 cycles
+       and the 8-cycle bound fails in normal traffic.
+     - high
+     - Rows are kept by offset-line record and extracted as soon as the
+       record's own lines have landed.
+     - Bench assertion of the 8-cycle bound (run ``latency``); protocol
+       model of out-of-order release.
+   * - R2
+     - A two-cycle merge of the kept half takes a block every other cycle,
+       so 1,024 rows need over 3,500 cycles (0.25 to 0.29 rows a cycle).
+     - high
+     - Run select and the kept-half update are both single-cycle loops;
+       only the output side is pipelined.
+     - Placed timing of both loops at SS; bench bound of 2,100 cycles from
+       the last beat of a 1,024-row batch to its first offset read.
+   * - R3
+     - A byte line shared by two strings is freed after the first string
+       and read for the second after it has been reused.
+     - high
+     - A slot has exactly one reader: every string reads its own copy of
+       a line that it shares with a neighbour.
+     - Protocol model of tags and slots; directed bench case of two
+       strings in one line with a late offset line.
+   * - R4
+     - A per-unit gate closes the sort buffers while the offset fetcher
+       still reads them, and the line buffer while the compactor is idle.
+     - high
+     - Each coarse gate is enabled by every unit that uses its state.
+     - Bench runs with idle gaps between batches; gated-flop script.
+   * - R5
+     - At 96 tags the sorter and a bank fixed at issue give 0.41 to 0.44
+       rows a cycle, below the scaled 0.45.
+     - medium
+     - Runs of eight formed at input (seven passes); line-buffer bank
+       chosen at write.
+     - Workload run figures and the throughput goal in sign-off.
+   * - R6
+     - Gates enabled by busy alone never see the reset edge, so control
+       outputs stay unknown and stale tag bits deadlock the AR channel.
+     - high
+     - Every gate enable includes the synchronized reset; the minimum reset
+       length covers the gate latency.
+     - Four-state reset simulation; resets at minimum length from a random
+       start.
+   * - R7
+     - A short-string batch in descending order drains last, and the next
+       batch's first data beat leaves before it.
+     - high
+     - No beat of a batch before the previous batch's last view beat.
+     - Directed bench case; the bench frames batches by view TLAST.
+   * - R8
+     - 1,024 copies of a 4 MiB string put copy 512 beyond the view's signed
+       32-bit offset.
+     - medium
+     - Repeated rows share one copy in the data buffer.
+     - Directed bench case with repeated row IDs, checked by dereference.
+   * - R9
+     - Four line-buffer macros stacked around one channel need 197.6 um of a
+       193.5 um core.
+     - high
+     - One row of two mirrored pairs, each with its own channel.
+     - Floorplan script, its picture and sign-off placement and macros.
+   * - R10
+     - Wide AOI and OAI cells allowed in the base cost the ECO at least two
+       changed instances each, near its 4% budget before timing repair.
+     - high
+     - Banned classes on the don't-use list from the first synthesis; base
+       aims at 40 ps of setup slack.
+     - Banned-cell count at each synthesis; ECO change count and slack.
+   * - R11
+     - Two gate levels on a 300 ps tree give 370 to 385 ps of insertion
+       against the 350 ps cap.
+     - medium
+     - Coarse gates as the first level after the root buffer, fine gates
+       at the leaves, base tree aimed at 320 ps.
+     - Skew and insertion script at SS on the base and ECO layouts.
+   * - C1
+     - Column bases written for the next batch redirect the fetches of a
+       batch still in flight, and a read between the two halves of a 40-bit
+       base uses a mixed address.
+     - high
+     - Base writes change only a pending column; a ``COMMIT`` write makes
+       it current in one step, and each batch takes the current column at
+       its first beat and carries it through both fetchers.
+     - Bench run ``column``.
+   * - C2
+     - A clock tree shorter than the fabric's 350 ps leaves the R path with
+       less time than sign-off assumes, by the difference.
+     - medium
+     - Once the tree is built, the difference between 350 ps and the
+       tree's insertion is added to the ``rd_`` input delay and to the
+       output hold requirement.
+     - Constraints after the tree; sign-off timing of ``rd_``.
+   * - C3
+     - The synchronizer's output falls asynchronously into synchronous reset
+       logic, so registers leave normal operation on different edges.
+     - high
+     - Two plain register stages follow each synchronizer, so assertion is
+       also synchronous; the minimum reset length counts them.
+     - Bench reset runs in mid-traffic; crossings check of the reset.
+   * - C4
+     - An empty batch has no defined end on the output, so a consumer that
+       counts one TLAST per batch loses step.
+     - high
+     - An empty batch returns exactly one view beat with TKEEP 0 and
+       TLAST 1.
+     - Directed bench case in run ``directed``; reference model.

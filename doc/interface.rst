@@ -1,0 +1,576 @@
+Interface
+=========
+
+``gather_engine`` is one string gather engine of the query accelerator. It
+takes batches of row IDs, reads each row's offset pair and string bytes from
+an Arrow string column with 32-bit offsets, and returns one 16-byte Arrow
+string view per row, in arrival order. Strings of up to 12 bytes are inlined
+in the view. Longer strings are packed into the batch's data buffer, which
+leaves on the same output stream under TDEST 1.
+
+This document states what is seen at the ports and registers. It is the
+reference from which the testbench and the reference model are written.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.067 GHz (0.937 ns). Every port but ``csr_*`` is
+       sampled and driven on its rising edge.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asserted asynchronously, released
+       synchronously inside the block.
+   * - ``ctrl_clk``
+     - in
+     - Control clock, 533 MHz (1.874 ns), from the same PLL as ``clk``. Each
+       rising edge of ``ctrl_clk`` coincides with every other rising edge
+       of ``clk``.
+   * - ``ctrl_rst_n``
+     - in
+     - Control reset, active low, for the ``csr_*`` port and its registers.
+
+The two clocks are synchronous, so signals pass between them without
+synchronizers. Each reset has its own two-stage synchronizer followed by two
+plain register stages, so that both the assertion and the release reach the
+logic on one clock edge.
+
+Row IDs (``rid_``)
+------------------
+
+AXI4-Stream slave on ``clk``, west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``rid_tvalid``
+     - 1
+     - in
+     - Beat valid
+   * - ``rid_tready``
+     - 1
+     - out
+     - Beat accepted on a clock edge where both are 1
+   * - ``rid_tdata``
+     - 256
+     - in
+     - Eight 32-bit row IDs, lane ``k`` in bits ``32k+31:32k``
+   * - ``rid_tkeep``
+     - 32
+     - in
+     - Byte enables. Lanes are used in whole: lane ``k`` holds a row ID
+       when ``rid_tkeep[4k]`` is 1
+   * - ``rid_tlast``
+     - 1
+     - in
+     - Last beat of a batch
+
+A batch is the row IDs from the beat after a TLAST (or after reset) up to and
+including the next beat with TLAST. Row IDs are unsigned. The valid lanes of a
+beat must be contiguous from lane 0. Only ``rid_tkeep[4k]`` is read. A beat
+with no valid lane is legal: with TLAST it ends the batch, and without it the
+beat is ignored.
+
+The arrival position of a row is its index in the batch, counting from 0 in
+the order of lanes and beats. A batch holds at most 1,024 row IDs. When the
+1,024th row ID of a batch is accepted without TLAST on its beat, the batch
+ends there, the rest of that beat is dropped, and ``STATUS.FRAME_ERROR`` is
+set. The next beat starts a new batch. A batch whose TLAST never comes is
+never processed.
+
+Row IDs may repeat within a batch. Each copy gets its own view, and every
+copy of a long string points at the same bytes of the data buffer.
+
+The engine accepts beats at up to one beat every two cycles. ``rid_tready``
+is 0 while ``CONTROL.ENABLE`` is 0, while the core is in reset, and while the
+previous batch has not yet been sorted and handed on.
+
+Fabric read port (``rd_``)
+--------------------------
+
+AXI4 read master on ``clk``, north edge. Only the AR and R channels exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``rd_arvalid``
+     - 1
+     - out
+     - Read address valid
+   * - ``rd_arready``
+     - 1
+     - in
+     - Read address accepted
+   * - ``rd_araddr``
+     - 40
+     - out
+     - Byte address of a 64-byte line, bits 5:0 always 0
+   * - ``rd_arid``
+     - 7
+     - out
+     - Read tag, below ``NUM_TAGS``
+   * - ``rd_arlen``
+     - 8
+     - out
+     - Always 0 (one beat)
+   * - ``rd_arsize``
+     - 3
+     - out
+     - Always 6 (64 bytes)
+   * - ``rd_arburst``
+     - 2
+     - out
+     - Always 1 (INCR)
+   * - ``rd_rvalid``
+     - 1
+     - in
+     - Read data valid
+   * - ``rd_rready``
+     - 1
+     - out
+     - Read data accepted
+   * - ``rd_rdata``
+     - 512
+     - in
+     - One 64-byte line, byte ``k`` in bits ``8k+7:8k``
+   * - ``rd_rid``
+     - 7
+     - in
+     - Tag of the returned line
+   * - ``rd_rresp``
+     - 2
+     - in
+     - 0 or 1 is a good response, 2 or 3 an error
+   * - ``rd_rlast``
+     - 1
+     - in
+     - Not read; every burst has one beat
+
+Every read is one 64-byte line. A tag is not reused until its line has been
+returned, so at most ``NUM_TAGS`` reads are outstanding, and lines may return
+in any order. The fabric must return every read with the tag that it was
+issued with.
+
+``rd_rready`` is 1 whenever the core is out of reset. Every read is issued
+only after a line-buffer slot has been reserved for its data, so the engine
+never stalls the R channel.
+
+The engine reads two kinds of line. An offset line holds sixteen 32-bit
+offsets, read at ``OFFSET_BASE + 64 * (row >> 4)``. A byte line holds string
+bytes, read at ``DATA_BASE`` plus a multiple of 64. Offset lines may hold at
+most ``NUM_TAGS / 4`` tags at once. When an offset line and a byte line are
+both ready to issue, the offset line goes first.
+
+Output (``out_``)
+-----------------
+
+AXI4-Stream master on ``clk``, east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``out_tvalid``
+     - 1
+     - out
+     - Beat valid
+   * - ``out_tready``
+     - 1
+     - in
+     - Beat accepted
+   * - ``out_tdata``
+     - 512
+     - out
+     - Four views (TDEST 0) or 64 bytes of the data buffer (TDEST 1)
+   * - ``out_tkeep``
+     - 64
+     - out
+     - Valid bytes, contiguous from byte 0
+   * - ``out_tlast``
+     - 1
+     - out
+     - Last beat of a batch, only on TDEST 0
+   * - ``out_tdest``
+     - 1
+     - out
+     - 0 for views, 1 for the data buffer
+
+View beats carry the views of consecutive arrival positions, four to a beat:
+view ``k`` of the beat is in bytes ``16k+15:16k`` and belongs to position
+``4b+k``, where ``b`` is the beat's index in the batch. The last view beat of
+a batch carries TLAST, and its TKEEP covers only the views that exist. A
+batch with no row ID returns exactly one view beat with TKEEP 0 and TLAST 1.
+
+Data beats carry the batch's data buffer in order, 64 bytes a beat. Only the
+last data beat of a batch may be partial. A batch's data beats all come before
+its last view beat, and no beat of a batch comes before the last view beat of
+the batch before it. Data beats between two view TLASTs therefore belong to
+the later batch. View and data beats of one batch may interleave in any other
+order. A batch with no long string has no data beat.
+
+Every view follows the Arrow string view layout, little-endian:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Length at most 12
+     - Length over 12
+   * - 3:0
+     - length
+     - length
+   * - 15:4
+     - the string's bytes, then zeros
+     - 7:4 the first four bytes, 11:8 buffer index 0, 15:12 offset in the
+       batch's data buffer
+
+A long string is stored once in the data buffer for each distinct row ID of
+the batch. The buffer holds these strings with no gap and nothing else. Their
+order in the buffer is free. Every copy of a repeated row ID gets the same
+view. Two different row IDs whose offsets describe the same bytes are two
+strings and are stored twice.
+
+``out_tvalid`` stays 1 and the beat stays unchanged until it is accepted.
+
+Control port (``csr_``)
+-----------------------
+
+AXI4-Lite slave on ``ctrl_clk``, west edge, 32-bit data, 12-bit byte
+address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+   * - ``csr_awvalid``, ``csr_awready``
+     - 1
+     - in, out
+   * - ``csr_awaddr``
+     - 12
+     - in
+   * - ``csr_wvalid``, ``csr_wready``
+     - 1
+     - in, out
+   * - ``csr_wdata``
+     - 32
+     - in
+   * - ``csr_wstrb``
+     - 4
+     - in
+   * - ``csr_bvalid``, ``csr_bready``
+     - 1
+     - out, in
+   * - ``csr_bresp``
+     - 2
+     - out
+   * - ``csr_arvalid``, ``csr_arready``
+     - 1
+     - in, out
+   * - ``csr_araddr``
+     - 12
+     - in
+   * - ``csr_rvalid``, ``csr_rready``
+     - 1
+     - out, in
+   * - ``csr_rdata``
+     - 32
+     - out
+   * - ``csr_rresp``
+     - 2
+     - out
+   * - ``csr_irq``
+     - 1
+     - out
+
+A write takes its address and data together: ``csr_awready`` and
+``csr_wready`` rise in the same cycle, once both valids are 1 and no write
+response is waiting. The response is always OKAY. Byte strobes are honoured
+on writable fields. A read answers in the cycle after its address is
+accepted, and a new read address is accepted only after the previous data has
+been taken. Addresses that name no register read as 0 and ignore writes. When
+a read and a write arrive in the same cycle, the write is done first, so the
+read returns the written value. Bits 1:0 of both addresses are ignored.
+
+``csr_irq`` is a level: it is 1 while any of ``STATUS`` bits 4:1 is 1 and
+enabled in ``IRQ_ENABLE``.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x47450100
+     - Block and version
+   * - 0x004
+     - ``CAPABILITY``
+     - RO
+     - see fields
+     - 7:0 ``NUM_TAGS``, 15:8 line-buffer lines (128), 27:16 largest
+       batch (1024)
+   * - 0x008
+     - ``CONTROL``
+     - RW
+     - 0
+     - 0 ``ENABLE``: accept row IDs
+   * - 0x00C
+     - ``STATUS``
+     - RO, W1C
+     - 1
+     - 0 ``IDLE`` (RO), 1 ``READ_ERROR``, 2 ``OFFSET_ERROR``,
+       3 ``FRAME_ERROR``, 4 ``BATCH_DONE`` (all W1C)
+   * - 0x010
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - bits 4:1 enable the matching ``STATUS`` bits
+   * - 0x014
+     - ``OFFSET_BASE_LO``
+     - RW
+     - 0
+     - 31:6 address bits 31:6 of the offsets buffer; 5:0 read as 0
+   * - 0x018
+     - ``OFFSET_BASE_HI``
+     - RW
+     - 0
+     - 7:0 address bits 39:32
+   * - 0x01C
+     - ``DATA_BASE_LO``
+     - RW
+     - 0
+     - 31:6 address bits 31:6 of the data buffer; 5:0 read as 0
+   * - 0x020
+     - ``DATA_BASE_HI``
+     - RW
+     - 0
+     - 7:0 address bits 39:32
+   * - 0x024
+     - ``COMMIT``
+     - WO
+     - 0
+     - writing 1 to bit 0 makes the four base registers the column of the
+       batches that start after it
+   * - 0x028
+     - ``BATCHES``
+     - RO
+     - 0
+     - batches whose last view beat has been accepted, modulo 2^32
+   * - 0x02C
+     - ``ROWS``
+     - RO
+     - 0
+     - row IDs accepted, modulo 2^32
+
+Both buffers must be 64-byte aligned. Writes to the four base registers
+change only the pending column. A write of 1 to ``COMMIT`` makes the pending
+column the current one, in one step for all four registers. A batch takes the
+current column at its first accepted beat and keeps it until its last view
+beat has left, so later writes and commits never change a batch in flight.
+The current column is a core register: it takes effect for a beat accepted
+from the fourth ``clk`` cycle after the ``csr_bvalid`` of the commit write,
+and it is cleared by the core reset.
+
+``STATUS.IDLE`` is 1 when no batch is anywhere in the engine: no row ID
+accepted and not yet returned as a view, no read outstanding, and no beat
+waiting at the output.
+
+``READ_ERROR`` is set by a read response of 2 or 3. ``OFFSET_ERROR`` is set by
+a row whose end offset is below its start offset. ``FRAME_ERROR`` is set by a
+batch cut at 1,024 row IDs. ``BATCH_DONE`` is set when a batch's last view
+beat is accepted. A 1 written to one of these bits clears it; an event in the
+same cycle as the clear wins.
+
+Scan (``scan_``)
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``scan_en``
+     - 1
+     - in
+     - Shift enable; 0 in functional mode
+   * - ``scan_in``
+     - 24
+     - in
+     - Chain inputs
+   * - ``scan_out``
+     - 24
+     - out
+     - Chain outputs; 0 in the RTL, driven by the chains after scan
+       insertion
+
+In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. Clock
+gates pass the clock while ``scan_en`` is 1. The chains are added to the
+netlist after synthesis.
+
+Function
+--------
+
+For each row ``r`` of a batch, the engine reads offsets ``o0 = offsets[r]``
+and ``o1 = offsets[r + 1]`` as signed 32-bit numbers. The row's string is the
+``o1 - o0`` bytes at ``DATA_BASE + o0``, with ``o0`` taken as unsigned. A
+string of length 0 gives a view of all zeros.
+
+Error behaviour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``o1 < o0``
+     - The view has length 0 and no bytes. ``OFFSET_ERROR`` is set.
+   * - An offset line returns with an error response
+     - Every row whose offsets lie in that line gets a view of length 0.
+       ``READ_ERROR`` is set.
+   * - A byte line returns with an error response
+     - The bytes are used as returned. ``READ_ERROR`` is set.
+   * - More than 1,024 row IDs without TLAST
+     - The batch is cut after 1,024. ``FRAME_ERROR`` is set.
+   * - A batch without TLAST
+     - It waits for TLAST and holds back every later batch.
+
+Strings may be of any length up to 2^31 - 1 bytes. A string longer than the
+128-line buffer streams through it.
+
+Ordering and contention
+-----------------------
+
+Where requests meet on one resource, the outcome is fixed as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests
+     - Outcome
+   * - AR channel
+     - an offset line and a byte line, both ready
+     - the offset line goes first, within its quota of ``NUM_TAGS / 4``
+       tags
+   * - Read tags
+     - two reads at once
+     - the lowest free tag goes to the read being issued; only one read is
+       issued a cycle
+   * - Line-buffer slots
+     - a line arriving when one bank is full
+     - it is written to the other bank; a slot is always reserved before
+       the read is issued
+   * - Line-buffer banks
+     - the line being written, the extractor's read and the compactor's read
+     - the write takes the bank that the extractor does not read (else the
+       one that the compactor does not read, else bank 0); the extractor
+       reads next; the compactor reads only from the bank left free, else it
+       waits a cycle
+   * - Line-buffer slot readers
+     - two strings whose bytes lie in one line
+     - each string reads its own copy of the line; a slot has one reader
+   * - View store
+     - a view written at a position and a drain read
+     - the drain read goes first, the write waits one cycle
+   * - View store position
+     - a view of the next batch at a position whose view has not left
+     - the view waits until that position has been sent
+   * - ``out_``
+     - a data beat and a view beat, both ready
+     - the data beat goes first, unless it belongs to the next batch
+   * - Repeated row IDs
+     - copies of a row in one batch
+     - the row is read once; every copy gets the same view
+   * - Column registers
+     - a write or commit while a batch is in flight
+     - the batch keeps the column that it started with
+   * - ``csr_`` port
+     - a read and a write in the same cycle
+     - the write is done first
+
+Latency
+-------
+
+An offset line whose byte-line requests meet no full tag pool, no full slot
+pool, no offset quota and no AR stall reaches the first byte-line request for
+its rows within 8 ``clk`` cycles of its R handshake. The cycle of the R
+handshake is cycle 0, and ``rd_arvalid`` for that byte line is 1 in cycle 8
+at the latest. A row whose offsets straddle two lines is counted from the
+later of the two.
+
+The batch sorter merges at four entries a cycle. For a batch of 1,024 row IDs
+that finds the engine idle, the first offset-line read is issued within 2,100
+cycles of the batch's last accepted beat.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Effect alone
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - Every batch, read tag, view and data beat in flight is dropped. The
+       current column, ``STATUS`` error and done bits, ``BATCHES`` and
+       ``ROWS`` are cleared. The pending column, ``CONTROL`` and
+       ``IRQ_ENABLE`` are kept.
+   * - ``ctrl_rst_n``
+     - 8 ``ctrl_clk`` cycles
+     - ``CONTROL``, ``IRQ_ENABLE`` and the pending column are cleared, so
+       ``rid_tready`` falls. A transfer under way on ``csr_`` is dropped.
+       Batches in flight finish with the column that they started with.
+
+Each reset reaches the logic on the third rising edge of its clock after it
+falls, and the logic leaves reset after the fourth rising edge after it rises.
+In between, the core is in reset and ``rid_tready``, ``rd_rready``,
+``rd_arvalid`` and ``out_tvalid`` are 0, or the control logic is in reset and
+``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid``,
+``csr_rvalid`` and ``csr_irq`` are 0. A transfer offered from the fifth edge
+after the reset rises is taken as in normal operation. Transfers completed
+before the reset reaches the logic are dropped with the rest of its state.
+Status read on ``csr_`` while the core is in reset reads as after the reset.
+
+The minimum length covers the assertion through the two plain register
+stages (2 cycles), the clock gates' enable register and latch (2 cycles) and
+the one-cycle reset of every register, with margin. Because ``rst_n`` drops
+every outstanding read, it may be asserted with the fabric running only after
+software has cleared ``CONTROL.ENABLE`` and read ``STATUS.IDLE`` as 1, or
+together with the fabric's own reset.
+
+Parameter
+---------
+
+``NUM_TAGS`` sets the number of read tags, from 48 to 96. The ``rd_arid``
+width stays 7 bits over the whole range. ``CAPABILITY`` reports the value.

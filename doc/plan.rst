@@ -1,0 +1,201 @@
+Implementation plan
+===================
+
+``gather_engine`` is one string gather engine of the query accelerator,
+hardened flat in ASAP7 as a single level with 14 SRAM macros, at 1.067 GHz
+(0.937 ns). It takes a batch of up to 1,024 row IDs, sorts them so that reads
+of the offsets buffer coalesce, fetches each row's offset pair and string
+bytes over a 512-bit AXI4 read port, and returns one 16-byte Arrow string view
+per row in arrival order. Short strings (up to 12 bytes) are inlined in the
+view, and longer ones are packed into the batch's data buffer, which leaves on
+the same output stream under TDEST 1. The ports and registers are specified
+in the interface document (``doc/interface.rst``).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Main state
+   * - ``batch_sorter``
+     - Accepts row IDs, sorts each beat into a run of eight, merges runs with
+       a streaming bitonic merger at four entries a cycle
+     - Three pairs of sort buffers, run heads, kept half, pass control
+   * - ``offset_fetcher``
+     - Walks the sorted batch, issues one read per offset line, extracts
+       start and length of each row when its line returns
+     - Offset-line records, extractor
+   * - ``byte_fetcher``
+     - Splits each string into 64-byte line reads, owns the read tags,
+       arbitrates the AR channel, captures R
+     - Tag table (``NUM_TAGS`` entries), slot reservation count
+   * - ``compactor``
+     - Owns the line buffer, reads each string's lines in issue order,
+       rotates the bytes, builds the view, packs long strings
+     - Line buffer, slot free lists, landing table, byte rotator, pack
+       register
+   * - ``reorder_buffer``
+     - Holds views by arrival position, drains them in order four a beat,
+       merges views and data onto ``out_``
+     - View store, 1,024 valid bits, batch sizes
+   * - ``csr_block``
+     - AXI4-Lite registers on ``ctrl_clk``
+     - Control, pending column, status
+   * - ``engine_control``
+     - Current column, counters, error and status bits, clock-gate enables,
+       on the free ``clk``
+     - Column, counters
+
+Small wrappers stand between the units and the kit: ``sram_256x128`` and
+``sram_64x256`` for the macros, ``clock_gate`` for the ICG cell and
+``reset_sync`` for each reset. ``gather_pkg`` holds the shared types.
+
+Data flow
+---------
+
+A sort entry is a 32-bit row ID, its 10-bit arrival position and a pad flag,
+stored in a 64-bit half of a 128-bit macro word. A pair of 256x128 macros
+forms one sort buffer of 256 addresses by four entries: address ``a`` holds
+entries ``4a`` to ``4a+3``, with entries ``4a`` and ``4a+1`` in the low macro.
+Entries compare on ``{pad, row}``, so pads sort after every row.
+
+Each accepted beat of up to eight IDs is sorted into a run of eight by a
+pipelined sorting network and written to the fill pair in two cycles. Lanes
+with no ID become pads, so a batch of ``n`` rows fills ``8 * ceil(n / 8)``
+entries. Merge passes then double the run length from 8 until one run is left:
+``ceil(log2(ceil(n / 8)))`` passes, seven for a full batch. Each pass reads
+the source pair and writes the destination pair at four entries a cycle, so a
+full batch takes 7 x 256 cycles after a fill of 256 cycles, and the sorter
+alone sustains 0.5 rows a cycle.
+
+The merger holds the next block of four entries of each of the two runs being
+merged. Each cycle it compares the two blocks' first entries, takes the block
+with the smaller one, and reads that run's next block. This compare steers the
+sort-buffer address in the same cycle (the run-select loop). The taken block
+is merged with the four largest entries taken so far (the kept half) by a
+bitonic merge of eight: the lower four leave, the upper four are kept. The
+kept-half update is the second single-cycle loop. The lower four are sorted in
+a pipelined output stage and written to the destination pair. The first block
+of a merge only fills the kept half, and the last output of a merge is the
+kept half itself. Because every entry taken so far is no larger than either
+run's next entry, the four that leave are never larger than any entry still
+to come.
+
+The three pairs rotate. One holds the sorted batch that the offset fetcher
+reads, and the other two take the next batch's fill and merge passes. A
+sorted batch is handed to the offset fetcher once it has released its pair.
+The next batch's fill starts once the sorter has handed its batch on.
+
+The offset fetcher walks the sorted entries and groups consecutive rows by
+offset line (``row >> 4``). Each group becomes a record of one line, or two
+where the group's last row is ``16k + 15``, whose end offset lies in the next
+line. Records hold the sort-buffer range of their rows, so repeated row IDs
+cost nothing. At most ``NUM_TAGS / 4`` records exist, each line read under its
+own tag. When a record's lines have all been written into the line buffer,
+the extractor reads them back, frees their slots, walks the record's rows
+through the sort buffer again, and emits one row each cycle with its byte
+address, length and arrival position. Records complete in any order, so an
+offset line that returns ahead of an earlier one does not wait for it. After
+the batch's last row, a marker row with ``last`` set follows.
+
+The byte fetcher splits each row into line reads. Every read needs a free tag
+and a reserved line-buffer slot. Offset-line requests win the AR arbiter over
+byte-line requests. The returned line is captured with its tag, the tag is
+freed, and the line is written into the line buffer with the record (offset
+line) or the issue sequence number (byte line) that the tag held.
+
+The compactor chooses the bank of each line as it is written, records byte
+lines in a landing table indexed by issue sequence number, and consumes
+strings in issue order. A short string's bytes are gathered into the view. A
+long string's first four bytes go into the view and all of its bytes are
+rotated into the 64-byte pack register, which leaves as a data beat when full.
+A string marked ``dup`` repeats the previous view at its own position.
+
+The reorder buffer writes each view into the view store at its arrival
+position and drains complete groups of four in order. The last view beat of a
+batch waits until the compactor has sent the batch's last data beat.
+
+Internal interfaces
+-------------------
+
+Every interface is a valid and ready handshake unless it is called a pulse.
+A transfer happens on a clock edge where both are 1. All units run on
+``clk`` and reset synchronously on ``rst``, active high.
+
+Sorter to offset fetcher
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``batch_valid`` and ``batch_ready`` hand over a sorted batch with
+``batch_count`` rows (0 to 1,024) and the batch's column as line addresses
+(``batch_offset_line``, ``batch_data_line``: byte address bits 39:6). From the
+handover until the offset fetcher pulses ``pair_release``, the offset fetcher
+may read the fetch pair through ``fetch_read`` and ``fetch_address``.
+``fetch_data`` carries the four entries of that address in the next cycle. The
+sorter never writes the fetch pair.
+
+Offset fetcher and byte fetcher
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``offset_request_*`` asks for one offset line, naming the record (0 to
+``NUM_TAGS / 4 - 1``) and whether it is the record's second line. The byte
+fetcher accepts it only when a tag, a slot and the offset quota allow.
+
+``row_valid``, ``row_ready`` and ``row`` (``row_t``) carry extracted rows:
+``pos``, ``len`` (0 to 2^31 - 1), byte ``addr`` (40 bits) and ``dup`` (same
+row ID as the row before it in the batch). A row with ``last`` set carries
+nothing else and ends the batch.
+
+Byte fetcher to compactor
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``line_valid`` is a pulse with one returned line, ``line_offset`` telling an
+offset line from a byte line, ``line_error`` for an error response, and
+``line_index``: ``{record, second}`` for an
+offset line, the issue sequence number (0 to 127, counting every byte line
+issued) for a byte line. The compactor always takes it.
+
+``string_valid``, ``string_ready`` and ``string_row`` carry rows in the order
+in which their byte lines were issued. The compactor finds a string's lines as
+the next ``ceil((addr[5:0] + len) / 64)`` sequence numbers (none for length
+0 or ``dup``).
+
+``slot_freed`` carries up to two pulses a cycle, one for each slot freed by a
+read. The byte fetcher counts reserved slots against 128.
+
+Compactor and offset fetcher
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``offset_landed`` is a pulse naming the record, line and slot (``{bank,
+index}``) of an offset line just written. ``extract_read`` and
+``extract_slot`` ask to read a slot, ``extract_grant`` answers in the same
+cycle, and ``extract_data`` carries the line in the next cycle. A granted
+read frees the slot.
+
+Compactor to reorder buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``view_*`` carries one view and its arrival position. ``data_*`` carries one
+data beat with its batch parity. ``batch_done`` pulses once a batch's last
+view has been accepted and its last data beat taken. The sorter's batch
+handover also pushes ``batch_count`` into the reorder buffer's size queue.
+
+Clock gating
+------------
+
+Two coarse clock gates sit at the first level of the tree after the root
+buffer. The sort gate clocks the sorter and its six macros, and is enabled by
+the core reset, a valid beat at ``rid_``, and the sorter or the offset fetcher
+being busy. The engine gate clocks the offset fetcher, byte fetcher,
+compactor, reorder buffer and their eight macros, and is enabled by the core
+reset, a batch waiting at the sorter's output, and any of these four units
+being busy. Each enable is registered in ``engine_control`` on the free
+clock, and every handshake into a gated unit is qualified by that register,
+so no transfer happens on an edge that the unit does not see. Synthesis adds
+fine gates from register enables below them.
+
+Each unit's ``busy`` output is 1 in every cycle after which its registers
+would change with no new input transfer, and every pulse output is 0 while
+``busy`` is 0. Stopping the clock while ``busy`` is 0 is then invisible.
