@@ -491,10 +491,11 @@ Where requests meet on one resource, the outcome is fixed as below.
        the read is issued
    * - Line-buffer banks
      - the line being written, the extractor's read and the compactor's read
-     - the write takes the bank that the extractor does not read (else the
-       one that the compactor does not read, else bank 0); the extractor
-       reads next; the compactor reads only from the bank left free, else it
-       waits a cycle
+     - the write takes a bank with a free slot; where both have one, the
+       bank that the extractor does not read, else the one that the
+       compactor does not read, else bank 0; the extractor reads unless the
+       write took its bank; the compactor reads only from a bank left free,
+       else it waits a cycle
    * - Line-buffer slot readers
      - two strings whose bytes lie in one line
      - each string reads its own copy of the line; a slot has one reader

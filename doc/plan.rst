@@ -62,10 +62,11 @@ forms one sort buffer of 256 addresses by four entries: address ``a`` holds
 entries ``4a`` to ``4a+3``, with entries ``4a`` and ``4a+1`` in the low macro.
 Entries compare on ``{pad, row}``, so pads sort after every row.
 
-Each accepted beat of up to eight IDs is sorted into a run of eight by a
-pipelined sorting network and written to the fill pair in two cycles. Lanes
-with no ID become pads, so a batch of ``n`` rows fills ``8 * ceil(n / 8)``
-entries. Merge passes then double the run length from 8 until one run is left:
+Accepted IDs are packed in arrival order into groups of eight, whatever the
+size of each beat, and each group is sorted into a run of eight by a
+pipelined sorting network and written to the fill pair in two cycles. Only the
+last group of a batch can be short, and its empty slots become pads, so a
+batch of ``n`` rows fills ``8 * ceil(n / 8)`` entries. Merge passes then double the run length from 8 until one run is left:
 ``ceil(log2(ceil(n / 8)))`` passes, seven for a full batch. Each pass reads
 the source pair and writes the destination pair at four entries a cycle, so a
 full batch takes 7 x 256 cycles after a fill of 256 cycles, and the sorter
@@ -75,10 +76,13 @@ The merger holds the next block of four entries of each of the two runs being
 merged. Each cycle it compares the two blocks' first entries, takes the block
 with the smaller one, and reads that run's next block. This compare steers the
 sort-buffer address in the same cycle (the run-select loop). The taken block
-is merged with the four largest entries taken so far (the kept half) by a
-bitonic merge of eight: the lower four leave, the upper four are kept. The
-kept-half update is the second single-cycle loop. The lower four are sorted in
-a pipelined output stage and written to the destination pair. The first block
+is merged with the four largest entries taken so far (the kept half): the
+lower four of the eight leave and the upper four are kept. The merge compares
+every kept entry with every taken entry at once, 16 compares from registers,
+and places each entry by two of those results, so the kept-half update, the
+second single-cycle loop, has one comparator in it where a bitonic half-cleaner
+followed by two compare-exchange levels has three. The lower four leave
+already sorted, through an output register, to the destination pair. The first block
 of a merge only fills the kept half, and the last output of a merge is the
 kept half itself. Because every entry taken so far is no larger than either
 run's next entry, the four that leave are never larger than any entry still
@@ -199,3 +203,152 @@ fine gates from register enables below them.
 Each unit's ``busy`` output is 1 in every cycle after which its registers
 would change with no new input transfer, and every pulse output is 0 while
 ``busy`` is 0. Stopping the clock while ``busy`` is 0 is then invisible.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Arrangement
+   * - Sort buffers
+     - fakeram_256x128
+     - 6
+     - 16.72 x 84.0
+     - three pairs, 256 x 256 bits each, one batch of 1,024 entries a pair
+   * - View store
+     - fakeram_256x128
+     - 4
+     - 16.72 x 84.0
+     - one bank per arrival position modulo 4; one address gives a beat
+   * - Line buffer
+     - fakeram7_64x256
+     - 4
+     - 33.25 x 46.8
+     - two banks of two macros, 64 lines of 512 bits a bank, 128 lines
+
+Every macro is single-ported with one cycle of read latency and sits behind
+a wrapper. The kit ships no simulation model for fakeram7_64x256, and its
+fakeram_256x128 model ORs each write into the old word, so the project keeps
+its own models (``sim/``), in which read data is defined only in the cycle
+after a read. Both macros have a typical timing view only. Figures that rest
+on them are estimates, and the constraints derate them by 10%. For IR
+analysis each fakeram_256x128 dissipates 3.5 mW and each fakeram7_64x256
+3.0 mW, 47.0 mW in all.
+
+Floorplan
+---------
+
+The macros cover 10 x 1,404.5 + 4 x 1,556.1 = 20,270 um2. With about
+7,000 um2 of standard cells at the first estimate, a starting utilization of
+52% needs a core of 52,440 um2, which at 1.4:1 is 271 x 193.5 um. The die is
+set from the synthesized area in the floorplan script by the same rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - South edge, west
+     - Six sort buffers in three pairs, each pair with its pin edges facing
+       a shared channel of 14 um: 3 x 47.4 = 142.3 um
+   * - South edge, east
+     - Four view-store macros in two pairs arranged the same way: 94.9 um
+   * - Under the north edge, centre
+     - Line buffer in one row, each bank a mirrored pair around its own
+       20 um channel: 2 x 86.5 = 173 x 46.8 um, with a 20 um strip above it
+       for the R capture and AR registers
+   * - Middle band
+     - Offset fetcher and extractor under the line buffer, byte rotator and
+       packer towards the east edge
+   * - West
+     - Row-ID input, run forming and merger beside the sort buffers, CSR
+       block near its pins
+
+The south row takes 237 of 271 um. The line-buffer row and its strip take
+66.8 um of the 193.5 um core height and the south row 84 um, which leaves a
+middle band of 42.7 um. Macros keep R0 or MY (pins on one side edge, M4),
+lie on the manufacturing grid with halos, and let signals pass over them on
+M5 to M7. The R data pins on the north edge are ordered by bit to match the
+line-buffer columns.
+
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the port registers, so
+the time left inside the block is the period less the outside delay and the
+setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Outside (ps)
+     - Inside (ps)
+   * - ``rd_``
+     - north
+     - ``clk``
+     - 420
+     - 489
+   * - ``rid_``
+     - west
+     - ``clk``
+     - 330
+     - 579
+   * - ``out_``
+     - east
+     - ``clk``
+     - 375
+     - 534
+   * - ``csr_``
+     - west
+     - ``ctrl_clk``
+     - 940
+     - 906
+
+The fabric launches R data at its own insertion delay of 350 ps. When the
+engine's tree is shorter, the fabric's data arrive later than the budget
+assumes by the difference, so once the tree is built the constraints add
+``350 - insertion`` to the ``rd_`` input delay and to the hold requirement
+of the ``rd_`` outputs.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` and ``ctrl_clk`` come from one PLL, and every ``ctrl_clk`` edge
+coincides with every other ``clk`` edge at the root. Paths between them are
+timed as synchronous. A signal from ``clk`` to ``ctrl_clk`` is a level or is
+held for two ``clk`` cycles, so that exactly one ``ctrl_clk`` edge sees it.
+The ``COMMIT`` and ``STATUS`` clear pulses last one ``ctrl_clk`` cycle, two
+``clk`` cycles, and act the same on both.
+
+Each reset is asserted asynchronously and released by a two-stage
+synchronizer in its own domain, followed by two plain register stages so that
+assertion also reaches the logic on one edge. All other registers reset
+synchronously, because no ASAP7 scan flop has an asynchronous reset.
+
+In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. The
+chains are kept within one clock domain, shared between the domains by flop
+count and balanced within 5% in length. Every flop is scanned except the
+synchronizer stages, whose asynchronous reset no scan flop has.
+
+Throughput
+----------
+
+At 25% selectivity the selected rows lie on average four rows apart, so one
+16-offset line serves about four rows, or 0.27 offset lines a row with
+straddles. A string of 8 to 64 bytes (mean 36) at a random offset spans on
+average 1.55 lines, and neighbours rarely share a line at a mean gap of 108
+bytes, which each string then reads for itself. That is about 1.8 lines a
+row. A tag is held for the 100-cycle round trip plus about 6 cycles of issue
+and capture, so 64 tags return about 0.60 lines a cycle and the engine
+reaches about 0.33 rows a cycle, 10% over the 0.3 that the workload needs.
+The sorter sustains 0.5 rows a cycle. The target scales with the tags as
+0.3 x ``NUM_TAGS`` / 64, and the bench prints both figures for the goal
+``bench_rows_per_kcycle * 64 / bench_read_tags >= 300``.
