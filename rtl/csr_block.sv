@@ -96,7 +96,8 @@ module csr_block #(
   assign csr_bresp = 2'b00;
 
   // read channel
-  // A read waits while a write is offered, so that the write is done first.
+  // a read waits for a write that can be taken in the same cycle, so that the
+  // write is done first; a write held by its response does not hold reads
   assign read_waiting = csr_arvalid && !csr_arready && !csr_rvalid;
   assign read_fire = csr_arvalid && csr_arready;
 
@@ -104,7 +105,7 @@ module csr_block #(
     if (ctrl_rst)
       csr_arready <= 1'b0;
     else
-      csr_arready <= read_waiting && !write_waiting;
+      csr_arready <= read_waiting && !(write_waiting && !csr_bvalid);
 
   always_ff @(posedge ctrl_clk)
     if (ctrl_rst)
