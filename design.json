@@ -6,9 +6,12 @@
     "rtl/sram_64x256.sv",
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
+    "rtl/sorting_network.sv",
+    "rtl/block_merger.sv",
     "rtl/batch_sorter.sv",
     "rtl/offset_fetcher.sv",
     "rtl/byte_fetcher.sv",
+    "rtl/byte_rotator.sv",
     "rtl/compactor.sv",
     "rtl/reorder_buffer.sv",
     "rtl/csr_block.sv",
@@ -17,25 +20,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.937, "target_ns": 0.937},
-    {"port": "ctrl_clk", "period_ns": 1.874, "target_ns": 1.874}
+    {
+      "port": "clk",
+      "period_ns": 0.937,
+      "target_ns": 0.937
+    },
+    {
+      "port": "ctrl_clk",
+      "period_ns": 1.874,
+      "target_ns": 1.874
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ctrl_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "gather_engine_tb",
-    "files": ["model/gather_model.sv", "tb/gather_engine_tb.sv"],
+    "files": [
+      "model/gather_model.sv",
+      "tb/gather_engine_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/gather_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "rows_per_kcycle_at_64_tags", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "rows_per_kcycle_at_64_tags",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

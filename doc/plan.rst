@@ -186,6 +186,13 @@ data beat with its batch parity. ``batch_done`` pulses once a batch's last
 view has been accepted and its last data beat taken. The sorter's batch
 handover also pushes ``batch_count`` into the reorder buffer's size queue.
 
+The reorder buffer takes a data beat only while its parity equals that of the
+batch being drained and that batch's ``batch_done`` has not yet arrived. One
+parity bit cannot tell a batch from the one two batches later, so the
+compactor must pulse ``batch_done`` for a batch before it offers a data beat
+two batches on. Its pipeline keeps strings and batch markers in order, so
+this holds by construction.
+
 Clock gating
 ------------
 
