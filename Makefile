@@ -1,0 +1,125 @@
+TOP := gather_engine
+THREADS ?= 8
+SYNTH := build/synth
+LAYOUT := build/layout
+FINAL := build/final
+STAMPS := build/stamps
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+
+# kit views: LVT, RVT and SLVT cells at SS and FF, macros on their typical-only view
+flavour_libs = $(foreach vt,LVT RVT SLVT, \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+SLOW_LIBS := $(strip $(call flavour_libs,SS))
+FAST_LIBS := $(strip $(call flavour_libs,FF))
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram7_64x256.lib
+LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+RTL := rtl/gather_pkg.sv $(filter-out rtl/gather_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := constraints/func.sdc
+
+export TOP THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS
+export RTL_FILES = $(RTL)
+export SDC_FILE = $(CURDIR)/$(SDC)
+export FLOW_DIR = $(CURDIR)/flow
+export SYNTH_DIR = $(CURDIR)/$(SYNTH)
+export SYNTH_NETLIST = $(CURDIR)/$(SYNTH)/$(TOP).v
+export DONT_USE_LIST = $(CURDIR)/$(SYNTH)/dont_use.txt
+export LAYOUT_DIR = $(CURDIR)/$(LAYOUT)
+export FINAL_DIR = $(CURDIR)/$(FINAL)
+
+include tools/tools.mk
+
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place cts route gds equivalence clean FORCE
+all: gds
+synth: $(SYNTH)/$(TOP).v
+floorplan: $(LAYOUT)/1_floorplan.odb
+place: $(LAYOUT)/2_place.odb $(LAYOUT)/2_place.png
+cts: $(LAYOUT)/3_cts.odb
+route: $(LAYOUT)/4_route.odb
+gds: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).png
+
+# A stage runs again when the content of its inputs changes, not their dates: each stamp holds
+# a hash of the stage's files and of the stamp before it, and is rewritten only when that differs.
+INPUTS_dont_use := scripts/dont_use.tcl $(SLOW_LIBS)
+INPUTS_synth := tools/synth.tcl $(RTL) $(SDC) $(STAMPS)/dont_use.sha
+INPUTS_floorplan := flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl $(STAMPS)/synth.sha
+INPUTS_place := flow/setup.tcl flow/place.tcl flow/scan.tcl $(STAMPS)/floorplan.sha
+INPUTS_cts := flow/setup.tcl flow/cts.tcl $(STAMPS)/place.sha
+INPUTS_route := flow/setup.tcl flow/route.tcl $(STAMPS)/cts.sha
+INPUTS_final := flow/setup.tcl flow/finish.tcl $(STAMPS)/route.sha
+INPUTS_gds := scripts/def_to_gds.py $(STAMPS)/final.sha
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(INPUTS_$*) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/synth.sha: | $(STAMPS)/dont_use.sha
+$(STAMPS)/floorplan.sha: | $(STAMPS)/synth.sha
+$(STAMPS)/place.sha: | $(STAMPS)/floorplan.sha
+$(STAMPS)/cts.sha: | $(STAMPS)/place.sha
+$(STAMPS)/route.sha: | $(STAMPS)/cts.sha
+$(STAMPS)/final.sha: | $(STAMPS)/route.sha
+$(STAMPS)/gds.sha: | $(STAMPS)/final.sha
+
+$(SYNTH)/dont_use.txt: $(STAMPS)/dont_use.sha
+	@mkdir -p $(@D)
+	tclsh scripts/dont_use.tcl $@ $(SLOW_LIBS)
+
+# synthesis, with cell counts by unit and a count of the banned cell classes, which must be 0
+$(SYNTH)/$(TOP).v: $(STAMPS)/synth.sha $(SYNTH)/dont_use.txt
+	rm -rf $(@D)/stages $(@D)/hints
+	$(call synthesize,$(@D)/synth.log)
+	tclsh scripts/netlist_report.tcl $(SYNTH)/dont_use.txt $@ > $(@D)/cells.txt || (cat $(@D)/cells.txt; false)
+	cat $(@D)/cells.txt
+
+$(LAYOUT)/1_floorplan.odb: $(STAMPS)/floorplan.sha $(SYNTH)/$(TOP).v
+	@mkdir -p $(@D)
+	$(call lay_out,$(LAYOUT)/1_floorplan.log,flow/floorplan.tcl)
+
+$(LAYOUT)/2_place.odb: $(STAMPS)/place.sha $(LAYOUT)/1_floorplan.odb
+	$(call lay_out,$(LAYOUT)/2_place.log,flow/place.tcl)
+
+$(LAYOUT)/3_cts.odb: $(STAMPS)/cts.sha $(LAYOUT)/2_place.odb
+	$(call lay_out,$(LAYOUT)/3_cts.log,flow/cts.tcl)
+
+# detailed routing starts only from a global route without overflow
+$(LAYOUT)/4_route.odb: $(STAMPS)/route.sha $(LAYOUT)/3_cts.odb
+	$(call lay_out,$(LAYOUT)/4_route.log,flow/route.tcl)
+
+$(FINAL)/$(TOP).odb: $(STAMPS)/final.sha $(LAYOUT)/4_route.odb
+	@mkdir -p $(@D)
+	$(call lay_out,$(FINAL)/$(TOP).log,flow/finish.tcl)
+
+# GDS by KLayout: the platform's layer map, cells kept as instances, pin shapes copied to the
+# pin datatype
+$(FINAL)/$(TOP).gds: $(STAMPS)/gds.sha $(FINAL)/$(TOP).odb
+	klayout -zz -rd def_path=$(FINAL)/$(TOP).def -rd out=$@ \
+		-rd lyt=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(LEFS)" -rd gds="$(CELL_GDS)" \
+		-r scripts/def_to_gds.py > $(FINAL)/$(TOP)_gds.log 2>&1
+
+%.png: %.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$< PICTURE=$@ \
+		openroad -no_splash -exit flow/picture.tcl > $*_png.log 2>&1
+
+$(LAYOUT)/2_place.def: $(LAYOUT)/2_place.odb
+$(FINAL)/$(TOP).def: $(FINAL)/$(TOP).odb
+
+equivalence: $(SYNTH)/$(TOP).v
+	rm -rf build/equivalence
+	$(call write_equal_job,build/equivalence)
+	$(call prove_equal,build/equivalence)
+
+clean:
+	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(STAMPS) build/equivalence
