@@ -148,6 +148,9 @@ module gather_engine
   logic compactor_busy;
 
   logic count_valid;
+  logic fabric_arvalid;
+  logic fabric_rready;
+  logic stream_tvalid;
   logic count_ready;
   logic batch_sent;
   logic reorder_busy;
@@ -327,12 +330,12 @@ module gather_engine
     .offset_request_line   (offset_request_line),
     .offset_request_record (offset_request_record),
     .offset_request_second (offset_request_second),
-    .rd_arvalid            (rd_arvalid),
+    .rd_arvalid            (fabric_arvalid),
     .rd_arready            (rd_arready),
     .rd_araddr             (rd_araddr),
     .rd_arid               (rd_arid),
     .rd_rvalid             (rd_rvalid),
-    .rd_rready             (rd_rready),
+    .rd_rready             (fabric_rready),
     .rd_rdata              (rd_rdata),
     .rd_rid                (rd_rid),
     .rd_rresp              (rd_rresp),
@@ -399,7 +402,7 @@ module gather_engine
     .data_keep   (data_keep),
     .data_batch  (data_batch),
     .batch_done  (batch_done),
-    .out_tvalid  (out_tvalid),
+    .out_tvalid  (stream_tvalid),
     .out_tready  (out_tready),
     .out_tdata   (out_tdata),
     .out_tkeep   (out_tkeep),
@@ -408,6 +411,12 @@ module gather_engine
     .batch_sent  (batch_sent),
     .busy        (reorder_busy)
   );
+
+  // ports take no transfer once the reset has reached the core, even before
+  // the gated units have seen their first clock edge in reset
+  assign rd_arvalid = fabric_arvalid && !rst;
+  assign rd_rready = fabric_rready && !rst;
+  assign out_tvalid = stream_tvalid && !rst;
 
   // fixed burst of one 64-byte beat
   assign rd_arlen = 8'd0;
