@@ -1,0 +1,122 @@
+include tools/checks_tools.mk
+
+CHECKS := build/checks
+CELL_MODELS := $(CHECKS)/cells
+MACRO_MODELS := sim/fakeram_256x128.v sim/fakeram7_64x256.v
+PLACED_DEF := $(LAYOUT)/2_place.def
+FINAL_DEF := $(FINAL)/$(TOP).def
+FINAL_NETLIST := $(CHECKS)/$(TOP)_final.v
+SPEF ?=
+BANNED_DESIGN ?= $(FINAL_DEF)
+SCAN_DEF ?= $(FINAL_DEF)
+
+# $(call check,SCRIPT,LOG,SETTINGS): an openroad check, its figures and verdict printed
+check = mkdir -p $(CHECKS) && \
+	PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(TOP) $(3) openroad -no_splash -threads 4 -exit checks/$(1).tcl > $(2) 2>&1; \
+	status=$$?; grep -E '^(FIGURE|PASS|FAIL|problem|note|error|chain|banned)' $(2); exit $$status
+
+.PHONY: checks check-floorplan check-floorplan-final check-clock-tree check-clock-tree-func check-clock-tree-shift \
+	check-vt-share check-gated-flops check-banned-cells check-idle-power check-scan-shift check-reset check-scripts-fail
+
+checks: check-floorplan-final check-clock-tree check-vt-share check-gated-flops check-banned-cells \
+	check-idle-power check-scan-shift check-reset
+
+check-floorplan: $(PLACED_DEF) $(SYNTH)/$(TOP).v
+	@$(call check,floorplan,$(CHECKS)/floorplan.log,PLACED_DEF=$(PLACED_DEF) SYNTH_NETLIST=$(SYNTH)/$(TOP).v FLOW_DIR=flow)
+
+check-floorplan-final: $(FINAL_DEF) $(SYNTH)/$(TOP).v
+	@$(call check,floorplan,$(CHECKS)/floorplan_final.log,PLACED_DEF=$(FINAL_DEF) ROUTED_DEF=$(FINAL_DEF) SYNTH_NETLIST=$(SYNTH)/$(TOP).v FLOW_DIR=flow)
+
+check-clock-tree: check-clock-tree-func check-clock-tree-shift
+
+check-clock-tree-func: $(FINAL_DEF)
+	@$(call check,clock_tree,$(CHECKS)/clock_tree_func.log,ROUTED_DEF=$(FINAL_DEF) CHECK_MODE=func SDC=constraints/func.sdc SPEF=$(SPEF))
+
+check-clock-tree-shift: $(FINAL_DEF)
+	@$(call check,clock_tree,$(CHECKS)/clock_tree_shift.log,ROUTED_DEF=$(FINAL_DEF) CHECK_MODE=shift SDC=constraints/shift.sdc SPEF=$(SPEF))
+
+check-vt-share: $(FINAL_DEF)
+	@$(call check,vt_share,$(CHECKS)/vt_share.log,DESIGN=$(FINAL_DEF))
+
+check-gated-flops: $(FINAL_DEF)
+	@$(call check,gated_flops,$(CHECKS)/gated_flops.log,DESIGN=$(FINAL_DEF))
+	@grep -c '^gate ' $(CHECKS)/gated_flops.log | sed 's/^/clock gates listed in $(subst /,\/,$(CHECKS))\/gated_flops.log: /'
+
+check-banned-cells: $(BANNED_DESIGN)
+	@$(call check,banned_cells,$(CHECKS)/banned_cells.log,DESIGN=$(BANNED_DESIGN))
+
+# kit cell models for every flavour, renamed copies of the RVT ones
+$(CELL_MODELS)/cells.f:
+	mkdir -p $(@D)
+	for model in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v; do \
+		cp $$model $(@D)/; \
+		for flavour in L SL; do \
+			sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(@D)/$${flavour}_$$(basename $$model); \
+		done; \
+	done
+	ls $(CURDIR)/$(@D)/*.v > $@
+
+$(FINAL_NETLIST): $(SCAN_DEF)
+	@$(call check,write_netlist,$(CHECKS)/final_netlist.log,LAYOUT_DEF=$(SCAN_DEF) NETLIST_OUT=$@)
+
+# chain lengths and polarity as the layout traces them, then a pattern through every chain
+check-scan-shift: $(FINAL_NETLIST) $(CELL_MODELS)/cells.f
+	@$(call check,floorplan,$(CHECKS)/scan_chains.log,PLACED_DEF=$(SCAN_DEF) SYNTH_NETLIST=$(SYNTH)/$(TOP).v FLOW_DIR=flow) > /dev/null || true
+	@awk '/^chain /{printf "+length%d=%d +invert%d=%d\n", $$2, $$4, $$2, ($$6 == "inverting")}' $(CHECKS)/scan_chains.log > $(CHECKS)/scan_chains.args
+	@test $$(wc -l < $(CHECKS)/scan_chains.args) -eq 24 || (echo "FAIL scan_shift: 24 chains not traced in $(SCAN_DEF)"; false)
+	@$(call simulate,$(CHECKS)/scan_shift.log,scan_shift_tb,$(FINAL_NETLIST) -f $(CELL_MODELS)/cells.f $(MACRO_MODELS) tests/scan_shift_tb.sv $$(cat $(CHECKS)/scan_chains.args)); \
+	status=$$?; grep -E '^(chain|SCAN)' $(CHECKS)/scan_shift.log; grep -q '^SCAN PASS' $(CHECKS)/scan_shift.log && test $$status -eq 0
+
+# the RTL, and the synthesized netlist where it exists, from an unknown state
+check-reset: $(CELL_MODELS)/cells.f
+	@mkdir -p $(CHECKS)
+	@$(call simulate,$(CHECKS)/reset_rtl.log,reset_x_tb,$(RTL) sim/*.v tests/reset_x_tb.sv); \
+	status=$$?; grep '^RESET' $(CHECKS)/reset_rtl.log; grep -q '^RESET PASS' $(CHECKS)/reset_rtl.log && test $$status -eq 0
+	@if [ -f $(SYNTH)/$(TOP).v ]; then \
+		$(call simulate,$(CHECKS)/reset_netlist.log,reset_x_tb,$(SYNTH)/$(TOP).v -f $(CELL_MODELS)/cells.f $(MACRO_MODELS) tests/reset_x_tb.sv); \
+		status=$$?; grep '^RESET' $(CHECKS)/reset_netlist.log; grep -q '^RESET PASS' $(CHECKS)/reset_netlist.log && test $$status -eq 0; \
+	else \
+		echo "note: no synthesized netlist yet, so the reset check ran on the RTL alone"; \
+	fi
+
+# the bench's idle and workload runs on the final netlist, each run again to dump its window
+BENCH_FILES := model/gather_model.sv tb/batch_check.sv tb/gather_engine_tb.sv
+power_window_idle := idle_start_ns idle_end_ns
+power_window_workload := steady_start_ns steady_end_ns
+
+$(CHECKS)/power_%.vcd: $(FINAL_NETLIST) $(CELL_MODELS)/cells.f
+	@$(call simulate,$(CHECKS)/power_$*.log,gather_engine_tb,$(FINAL_NETLIST) -f $(CELL_MODELS)/cells.f $(MACRO_MODELS) $(BENCH_FILES) +test=$*) || true
+	@from=$$(awk '$$1 == "FIGURE" && $$2 == "$(word 1,$(power_window_$*))" {print $$3}' $(CHECKS)/power_$*.log); \
+	to=$$(awk '$$1 == "FIGURE" && $$2 == "$(word 2,$(power_window_$*))" {print $$3}' $(CHECKS)/power_$*.log); \
+	test -n "$$from" -a -n "$$to" || (echo "FAIL idle_power: no window in the $* run"; false) && \
+	$(call simulate,$(CHECKS)/power_$*_dump.log,power_dump_tb,$(FINAL_NETLIST) -f $(CELL_MODELS)/cells.f $(MACRO_MODELS) $(BENCH_FILES) tests/power_dump_tb.sv +test=$* +dump=$@ +from_ns=$$from +to_ns=$$to) || true
+	@test -s $@ || (echo "FAIL idle_power: the $* run left no activity dump"; false)
+
+check-idle-power: $(CHECKS)/power_idle.vcd $(CHECKS)/power_workload.vcd
+	@$(call check,idle_power,$(CHECKS)/idle_power.log,FINAL_DEF=$(FINAL_DEF) SDC_FUNC=constraints/func.sdc SPEF=$(SPEF) \
+		VCD_IDLE=$(CHECKS)/power_idle.vcd VCD_WORKLOAD=$(CHECKS)/power_workload.vcd \
+		LOG_IDLE=$(CHECKS)/power_idle.log LOG_WORKLOAD=$(CHECKS)/power_workload.log)
+
+# Each check runs on the bad input planted for it under tests/checks and must fail for the
+# reason planted, so that a check which can't fail is noticed.
+# $(call expect_failure,NAME,EXPECTED TEXT,COMMAND)
+expect_failure = mkdir -p $(CHECKS) && ( $(3) ) > $(CHECKS)/bad_$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q '$(2)' $(CHECKS)/bad_$(1).log; then \
+		echo "failed as planted: $(1)"; \
+	else \
+		tail -20 $(CHECKS)/bad_$(1).log; echo "FAIL check-scripts-fail: $(1) did not fail on its bad input"; exit 1; \
+	fi
+
+BAD := tests/checks
+bad_check = PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(TOP) $(2) openroad -no_splash -threads 4 -exit checks/$(1).tcl
+
+check-scripts-fail: $(CELL_MODELS)/cells.f
+	@$(call expect_failure,floorplan,die aspect,$(call bad_check,floorplan,PLACED_DEF=$(BAD)/floorplan_bad.def SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow))
+	@$(call expect_failure,floorplan_missing,no file,$(call bad_check,floorplan,PLACED_DEF=$(BAD)/missing.def SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow))
+	@$(call expect_failure,clock_tree,no routed wires,$(call bad_check,clock_tree,ROUTED_DEF=$(BAD)/floorplan_bad.def CHECK_MODE=func SDC=constraints/func.sdc))
+	@$(call expect_failure,vt_share,SLVT share,$(call bad_check,vt_share,DESIGN=$(BAD)/slvt_ungated.v))
+	@$(call expect_failure,gated_flops,behind a clock gate,$(call bad_check,gated_flops,DESIGN=$(BAD)/slvt_ungated.v))
+	@$(call expect_failure,banned_cells,instances of banned cells,$(call bad_check,banned_cells,DESIGN=$(BAD)/slvt_ungated.v))
+	@$(call expect_failure,idle_power,VCD_IDLE: no file,$(call bad_check,idle_power,FINAL_DEF=$(BAD)/floorplan_bad.def SDC_FUNC=constraints/func.sdc VCD_IDLE=$(BAD)/missing.vcd VCD_WORKLOAD=$(BAD)/missing.vcd))
+	@$(call expect_failure,scan_shift,SCAN FAIL: chain 5,$(call simulate,/dev/stdout,scan_shift_tb,$(BAD)/scan_shift_bad.v -f $(CELL_MODELS)/cells.f tests/scan_shift_tb.sv $$(cat $(BAD)/scan_shift_bad.args)))
+	@$(call expect_failure,reset,csr_bvalid is x,$(call simulate,/dev/stdout,reset_x_tb,$(BAD)/reset_x_bad.sv tests/reset_x_tb.sv))
