@@ -451,10 +451,10 @@ Error behaviour:
 
    * - Case
      - Outcome
-   * - ``o1 < o0``
+   * - ``o1 < o0``, or ``o1 - o0`` above 2^31 - 1
      - The view has length 0 and no bytes. ``OFFSET_ERROR`` is set.
    * - An offset line returns with an error response
-     - Every row whose offsets lie in that line gets a view of length 0.
+     - Every row with an offset in that line gets a view of length 0.
        ``READ_ERROR`` is set.
    * - A byte line returns with an error response
      - The bytes are used as returned. ``READ_ERROR`` is set.
@@ -521,9 +521,11 @@ Where requests meet on one resource, the outcome is fixed as below.
 Latency
 -------
 
-An offset line whose byte-line requests meet no full tag pool, no full slot
-pool, no offset quota and no AR stall reaches the first byte-line request for
-its rows within 8 ``clk`` cycles of its R handshake. The cycle of the R
+An offset line is uncontended when its byte-line requests meet no full tag
+pool, no full slot pool, no offset quota and no AR stall, when no byte line of
+an earlier row is still waiting to issue, and when the extractor is not busy
+with another record. An uncontended offset line reaches the first byte-line
+request for its rows within 8 ``clk`` cycles of its R handshake. The cycle of the R
 handshake is cycle 0, and ``rd_arvalid`` for that byte line is 1 in cycle 8
 at the latest. A row whose offsets straddle two lines is counted from the
 later of the two.

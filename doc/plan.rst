@@ -167,7 +167,11 @@ the next ``ceil((addr[5:0] + len) / 64)`` sequence numbers (none for length
 0 or ``dup``).
 
 ``slot_freed`` carries up to two pulses a cycle, one for each slot freed by a
-read. The byte fetcher counts reserved slots against 128.
+read. The byte fetcher counts reserved slots against 128. Offset lines hold at
+most ``NUM_TAGS / 4`` tags, and landed offset lines wait for extraction in at
+most ``NUM_TAGS / 4`` records of two lines, so they hold at most
+``NUM_TAGS / 2`` slots (48 at 96 tags) and at least 80 slots always remain for
+byte lines.
 
 Compactor and offset fetcher
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,28 +1,3 @@
-// Batch sorter (doc/plan.rst, "Data flow"): packs the accepted row IDs into
-// runs of eight, sorts each run, writes it to the fill pair, then merges runs
-// pass by pass at four entries a cycle until one run is left, and hands the
-// pair holding it to the offset fetcher.
-//
-// Fill pipeline, one beat every two cycles at most:
-//   beat register -> pack (rotate the beat behind the IDs held from earlier
-//   beats; each eight IDs form a group) -> group register -> sorting network
-//   (three stages) -> two writes of four entries.
-// Every group but a batch's last is full, so a batch of n IDs fills
-// 8 * ceil(n / 8) entries whatever the beats' sizes. Arrival position of
-// slot j of group g is 8g + j.
-//
-// Merge pass: two head slots, slot 0 for the first run of each merge and slot
-// 1 for the second. Each cycle the run-select compare of the two heads' first
-// keys picks the slot to take and steers the source pair's read address in
-// the same cycle. A taken head is replaced by its run's next block, read in
-// that cycle and used straight from the macro in the next one. When a run
-// runs out, its slot loads the first block of the same run of the next merge
-// in the read slot left free, and waits; when both have run out, the next
-// merge starts with no gap. Taken blocks go to the block merger.
-//
-// Pair layout: address a holds entries 4a to 4a+3; the low macro holds 4a
-// (bits 63:0) and 4a+1, the high macro 4a+2 and 4a+3; each entry is a
-// sort_entry_t zero-extended to 64 bits.
 module batch_sorter
   import gather_pkg::*;
 (
@@ -61,6 +36,10 @@ module batch_sorter
   output logic         busy
 );
 
+  // register copies, each bit driving at most 16 loads
+  localparam int FETCH_COPIES = 16;
+  localparam int SOURCE_COPIES = 11;
+
   typedef sort_entry_t [3:0] block_t;
 
   typedef enum logic [2:0] {
@@ -73,15 +52,19 @@ module batch_sorter
 
   state_t state;
 
-  // Pairs: the two working pairs (source and destination of the current pass;
-  // the fill goes to the source of the first pass) and the fetch pair.
+  // Pair roles
 
   logic [1:0] src_pair, dst_pair;
   logic [2:0] src_hot, dst_hot, fetch_hot;
   logic       fetch_held;
-  logic       merging;  // state is PASS or PASS_DRAIN, registered
+  logic       merging;
+  logic [2:0] src_hot_next, dst_hot_next, fetch_hot_next;
+  logic       fetch_held_next;
+  logic       merging_next;
+  logic [2:0] fetch_role, write_role, read_role;
+  logic [FETCH_COPIES-1:0][2:0]  fetch_select;
+  logic [SOURCE_COPIES-1:0][2:0] source_select;
 
-  // Handover
   logic       handover;
   logic [1:0] next_fill_pair, next_other_pair;
 
@@ -114,56 +97,57 @@ module batch_sorter
     for (int k = 0; k < 8; k++)
       keep_lanes[k] = rid_tkeep[4 * k];
 
-  // Pack: the beat's IDs join those held from earlier beats
+  // Pack into groups of eight
 
-  logic [10:0]  count;           // IDs in the batch so far
+  logic [10:0]      count;
   logic [7:0][31:0] held;        // slots below count[2:0] hold IDs
-  logic [3:0]   lanes;           // IDs in the beat
-  logic [3:0]   added;           // IDs that join the batch
-  logic [11:0]  total;
-  logic [10:0]  room;
-  logic [2:0]   fill_slot;
-  logic [4:0]   pack_end;        // slots filled after the beat, 8 and up: group full
-  logic [511:0] doubled;
+  logic [3:0]       lanes;
+  logic [3:0]       added;
+  logic [11:0]      total;
+  logic [10:0]      room;
+  logic [2:0]       fill_slot;
+  logic [4:0]       pack_end;
+  logic [511:0]     doubled;
   logic [7:0][31:0] rotated;     // lane k of the beat moved to slot k + fill_slot
   logic [7:0][31:0] joined;
-  logic [10:0]  new_count;
-  logic         batch_end;
-  logic         cut;
-  logic         group_full;
-  logic [1:0]   flush_wait;      // 2, 1: the last partial group leaves at 1
+  logic [10:0]      new_count;
+  logic             batch_end;
+  logic             cut;
+  logic             group_full;
+  logic [1:0]       flush_wait;  // the last partial group leaves at 1
 
   always_comb begin
     lanes = '0;
     for (int k = 0; k < 8; k++)
       lanes = lanes + 4'(beat_keep[k]);
-    total     = {1'b0, count} + 12'(lanes);
-    room      = 11'd1024 - count;
-    added     = (total > 12'd1024) ? room[3:0] : lanes;
-    cut       = (total > 12'd1024) || (total == 12'd1024 && !beat_last);
-    batch_end = beat_last || (total >= 12'd1024);
-    fill_slot = count[2:0];
-    pack_end  = 5'(fill_slot) + 5'(added);
+    total      = {1'b0, count} + 12'(lanes);
+    room       = 11'd1024 - count;
+    added      = (total > 12'd1024) ? room[3:0] : lanes;
+    cut        = (total > 12'd1024) || (total == 12'd1024 && !beat_last);
+    batch_end  = beat_last || (total >= 12'd1024);
+    fill_slot  = count[2:0];
+    pack_end   = 5'(fill_slot) + 5'(added);
     group_full = pack_end[3] || pack_end[4];
-    new_count = count + 11'(added);
-    doubled   = {beat_rows, beat_rows} << (32 * fill_slot);
-    rotated   = doubled[511:256];
+    new_count  = count + 11'(added);
+    doubled    = {beat_rows, beat_rows} << (32 * fill_slot);
+    rotated    = doubled[511:256];
     for (int j = 0; j < 8; j++)
       joined[j] = (3'(j) < fill_slot) ? held[j] : rotated[j];
   end
 
-  // Group register: a run of up to eight IDs, valid slots from 0
-  logic             group_valid;
-  logic [7:0][31:0] group_rows;
-  logic [3:0]       group_size;
-  logic [6:0]       group_index;
+  // Group register, pads already marked
+
+  logic              group_valid;
+  logic [7:0][31:0]  group_rows;
+  logic [7:0]        group_pad;
+  logic [6:0]        group_index;
   sort_entry_t [7:0] group_entry;
 
   always_comb
     for (int j = 0; j < 8; j++) begin
-      group_entry[j].pad = (4'(j) >= group_size);
+      group_entry[j].pad = group_pad[j];
       group_entry[j].pos = {group_index, 3'(j)};
-      group_entry[j].row = (4'(j) >= group_size) ? 32'd0 : group_rows[j];
+      group_entry[j].row = group_rows[j];
     end
 
   logic              run_valid;
@@ -185,109 +169,109 @@ module batch_sorter
 
   logic second_half;  // writing entries 4..7 of the run
 
-  // Merge pass control
+  // Run streams
 
-  logic [8:0] blocks;      // blocks in the batch, 2 * groups
-  logic [8:0] run_blocks;  // run length of this pass in blocks
-  logic [9:0] merge_base;  // first block of the next merge
-  logic       merge_has_x, merge_has_y;
-  logic [8:0] merge_x_end, merge_y_end;
-  logic [8:0] merge_start [2];
-  logic [8:0] merge_end [2];
-  logic       merge_has [2];
+  // Slot 0 reads the first run of every merge and slot 1 the second, so each
+  // slot reads the blocks whose bit log2(run_blocks) equals the slot number,
+  // in rising order, across merge boundaries.
+  logic [8:0] blocks;
+  logic [8:0] run_blocks;
+  logic [8:0] longer_runs;
+  logic [8:0] run_mask;
+  logic [8:0] stream_address [2];
+  logic [1:0] stream_valid;
+  logic [8:0] stream_sum [2];
+  logic [8:0] stream_following [2];
+  logic [1:0] stream_ends_run;
 
   always_comb begin
-    merge_has_x = merge_base < 10'(blocks);
-    merge_has_y = (merge_base + 10'(run_blocks)) < 10'(blocks);
-    merge_x_end = merge_has_y ? 9'(merge_base + 10'(run_blocks)) : blocks;
-    merge_y_end = ((merge_base + 10'(2 * run_blocks)) < 10'(blocks))
-                  ? 9'(merge_base + 10'(2 * run_blocks)) : blocks;
-    merge_start[0] = 9'(merge_base);
-    merge_end[0]   = merge_x_end;
-    merge_has[0]   = merge_has_x;
-    merge_start[1] = merge_x_end;
-    merge_end[1]   = merge_y_end;
-    merge_has[1]   = merge_has_y;
+    longer_runs = {run_blocks[7:0], 1'b0};
+    run_mask    = run_blocks - 9'd1;
+    for (int s = 0; s < 2; s++) begin
+      stream_sum[s]       = (stream_address[s] | run_blocks) + 9'd1;
+      stream_following[s] = (s == 1) ? (stream_sum[s] | run_blocks) : (stream_sum[s] & ~run_blocks);
+      stream_ends_run[s]  = ((stream_address[s] & run_mask) == run_mask) ||
+                            (stream_address[s] == blocks - 9'd1);
+    end
+  end
+
+  // Read data of the source pair
+
+  logic [127:0]      low_rdata [3];
+  logic [127:0]      high_rdata [3];
+  logic [2:0][171:0] read_bits;
+  logic [171:0]      source_bits;
+  block_t            src_block;
+
+  always_comb begin
+    for (int p = 0; p < 3; p++)
+      read_bits[p] = {high_rdata[p][106:64], high_rdata[p][42:0],
+                      low_rdata[p][106:64], low_rdata[p][42:0]};
+    for (int i = 0; i < 172; i++) begin
+      source_bits[i] = 1'b0;
+      for (int p = 0; p < 3; p++)
+        source_bits[i] = source_bits[i] | (source_select[i / 16][p] & read_bits[p][i]);
+    end
+    src_block = block_t'(source_bits);
   end
 
   // Head slots
-  logic [1:0] slot_valid;  // holds a block of the current merge
-  logic [1:0] slot_wait;   // holds the first block of the next merge
-  logic [1:0] slot_fresh;  // its block is on the macros' read data this cycle
-  logic [8:0] slot_next [2];
-  logic [8:0] slot_end_block [2];
-  block_t     head_q [2];
-  logic       first_take;
-  logic       pass_flush;   // send the end-of-pass flush to the merger
 
-  // Read data of the source pair
-  logic [127:0] low_rdata [3];
-  logic [127:0] high_rdata [3];
-  logic [127:0] src_low, src_high;
-  block_t       src_block;
-
-  always_comb begin
-    src_low  = '0;
-    src_high = '0;
-    for (int p = 0; p < 3; p++) begin
-      src_low  = src_low  | ({128{src_hot[p]}} & low_rdata[p]);
-      src_high = src_high | ({128{src_hot[p]}} & high_rdata[p]);
-    end
-    src_block[0] = sort_entry_t'(src_low[42:0]);
-    src_block[1] = sort_entry_t'(src_low[106:64]);
-    src_block[2] = sort_entry_t'(src_high[42:0]);
-    src_block[3] = sort_entry_t'(src_high[106:64]);
-  end
-
-  block_t     head [2];
+  // Each slot queues up to two blocks of its stream: the head and the block
+  // ahead of it, which is either in its register or on the read data in the
+  // cycle after its read. A read is issued only for a taken slot, so a slot
+  // never holds more than two.
+  block_t      head [2];
+  block_t      ahead [2];
+  logic [1:0]  head_valid, head_last;
+  logic [1:0]  ahead_valid, ahead_last;
+  logic [1:0]  fresh, fresh_last;
+  logic [1:0]  active;       // head belongs to the current merge
+  logic        priming;
+  logic [1:0]  prime_step;
+  logic        first_take;
+  logic        pass_flush;
+  logic [32:0] steer_key [3][2];
   logic [32:0] head_key [2];
-  logic       more [2];
-  logic [8:0] candidate_address [2];
-  logic       candidate_read [2];
-  logic       acting;
-  logic       both_valid;
-  logic       forced_slot;
-  logic       head_above;
-  logic       take_slot;
-  logic       taking;
-  logic       read_enable;
+  logic [32:0] queued_key [2];
 
+  logic        acting;
+  logic        both_active;
+  logic        forced_slot;
+  logic        taking;
+  logic        reading;
+  logic        take_slot;
+  logic [2:0]  steer_slot;
+  logic [1:0]  pop, read_for, active_after, holding_after;
+  logic        merge_begins;
+
+  // run select: both heads come from registers, and each pair has its own
+  // copy of the compare on its own key registers
   always_comb begin
+    acting      = state == PASS;
+    both_active = active[0] && active[1];
+    forced_slot = active[1] || (!active[0] && prime_step[0]);
+    taking      = acting && (active[0] || active[1]);
+    reading     = taking || priming;
     for (int s = 0; s < 2; s++) begin
-      head[s]     = slot_fresh[s] ? src_block : head_q[s];
-      head_key[s] = {head[s][0].pad, head[s][0].row};
-      more[s]     = slot_next[s] != slot_end_block[s];
-      candidate_address[s] = more[s] ? slot_next[s] : merge_start[s];
-      candidate_read[s]    = more[s] || merge_has[s];
+      head_key[s]   = {head[s][0].pad, head[s][0].row};
+      queued_key[s] = ahead_valid[s] ? {ahead[s][0].pad, ahead[s][0].row}
+                                     : {src_block[0].pad, src_block[0].row};
     end
-    acting      = (state == PASS);
-    both_valid  = slot_valid[0] && slot_valid[1];
-    forced_slot = slot_valid[1] || (!slot_valid[0] && slot_wait[0]);
-    // run-select loop: head key compare -> slot -> read address
-    head_above  = head_key[0] > head_key[1];
-    take_slot   = both_valid ? head_above : forced_slot;
-    taking      = acting && (slot_valid[0] || slot_valid[1]);
-    read_enable  = acting && (take_slot ? candidate_read[1] : candidate_read[0]);
-  end
-
-  // Slot state after this cycle's action
-  logic [1:0] valid_after, wait_after;
-  logic       merge_begins;
-
-  always_comb begin
-    valid_after = slot_valid;
-    wait_after  = slot_wait;
-    if (acting && !more[take_slot]) begin
-      valid_after[take_slot] = 1'b0;
-      if (merge_has[take_slot])
-        wait_after[take_slot] = 1'b1;
+    take_slot = both_active ? (head_key[0] > head_key[1]) : forced_slot;
+    for (int p = 0; p < 3; p++)
+      steer_slot[p] = both_active ? (steer_key[p][0] > steer_key[p][1]) : forced_slot;
+    for (int s = 0; s < 2; s++) begin
+      pop[s]           = taking && (take_slot == 1'(s));
+      read_for[s]      = reading && (take_slot == 1'(s)) && stream_valid[s];
+      active_after[s]  = active[s] && !(pop[s] && head_last[s]);
+      holding_after[s] = pop[s] ? (ahead_valid[s] || fresh[s]) : (head_valid[s] || fresh[s]);
     end
-    merge_begins = acting && valid_after == 2'b00 &&
-                   (wait_after[0] || !merge_has[0]) &&
-                   (wait_after[1] || !merge_has[1]);
+    merge_begins = taking && active_after == 2'b00;
   end
 
   // Merger
+
   logic   merger_out_valid;
   block_t merger_out_block;
   logic   merger_busy;
@@ -315,7 +299,7 @@ module batch_sorter
 
   logic [7:0] out_address;
 
-  // Write channel: fill runs, then merge output, to the write pair
+  // Write channel: fill runs, then merge output
 
   logic         write_enable;
   logic [7:0]   write_address;
@@ -338,15 +322,8 @@ module batch_sorter
 
   // Macros
 
-  logic [2:0] fetch_role, write_role, read_role;
-
-  assign fetch_role = fetch_hot & {3{fetch_held}};
-  assign write_role = merging ? dst_hot : src_hot;
-  assign read_role  = merging ? src_hot : 3'b000;
-
-  // Each pair's address and chip enable are formed for both slot choices
-  // ahead of the run-select compare, so only a 2:1 multiplexer lies between
-  // the compare and the macro pins.
+  // Address and chip enable are formed for both slots from registers, so
+  // only a 2:1 multiplexer lies between the run select and the macro pins.
   for (genvar p = 0; p < 3; p++) begin : g_pair
     logic       ce;
     logic       we;
@@ -358,15 +335,15 @@ module batch_sorter
       for (int s = 0; s < 2; s++) begin
         ce_for[s]   = (fetch_role[p] && fetch_read) ||
                       (write_role[p] && write_enable) ||
-                      (read_role[p] && acting && candidate_read[s]);
+                      (read_role[p] && reading && stream_valid[s]);
         addr_for[s] = ({8{fetch_role[p]}} & fetch_address) |
                       ({8{write_role[p]}} & write_address) |
-                      ({8{read_role[p]}} & candidate_address[s][7:0]);
+                      ({8{read_role[p]}} & stream_address[s][7:0]);
       end
 
-    assign ce   = take_slot ? ce_for[1] : ce_for[0];
+    assign ce   = steer_slot[p] ? ce_for[1] : ce_for[0];
     assign we   = write_role[p] && write_enable;
-    assign addr = take_slot ? addr_for[1] : addr_for[0];
+    assign addr = steer_slot[p] ? addr_for[1] : addr_for[0];
 
     sram_256x128 u_low (
       .clk   (clk),
@@ -387,53 +364,92 @@ module batch_sorter
     );
   end
 
+  always_comb
+    for (int i = 0; i < 256; i++) begin
+      fetch_data[i] = 1'b0;
+      for (int p = 0; p < 3; p++)
+        fetch_data[i] = fetch_data[i] |
+                        (fetch_select[i / 16][p] & (i < 128 ? low_rdata[p][i % 128] : high_rdata[p][i % 128]));
+    end
+
+  // Pass and handover control
+
+  logic fill_idle;
+  logic fill_written;
+  logic pass_written;
+  logic [8:0] filled_blocks;
+
+  assign fill_idle     = !beat_valid && !group_valid && flush_wait == 2'd0 &&
+                         !network_busy && !second_half;
+  assign filled_blocks = {count[10:3] + 8'(|count[2:0]), 1'b0};
+  assign fill_written  = state == FILL_DRAIN && fill_idle;
+  assign pass_written  = state == PASS_DRAIN && !pass_flush && !merger_busy;
+
   always_comb begin
-    fetch_data = '0;
-    for (int p = 0; p < 3; p++)
-      fetch_data = fetch_data | ({256{fetch_hot[p]}} & {high_rdata[p], low_rdata[p]});
+    src_hot_next    = src_hot;
+    dst_hot_next    = dst_hot;
+    fetch_hot_next  = fetch_hot;
+    merging_next    = merging;
+    fetch_held_next = fetch_held && !pair_release;
+    if (fill_written && filled_blocks > 9'd2)
+      merging_next = 1'b1;
+    if (pass_written) begin
+      src_hot_next = dst_hot;
+      dst_hot_next = src_hot;
+      if (longer_runs >= blocks)
+        merging_next = 1'b0;
+    end
+    if (handover) begin
+      fetch_hot_next  = src_hot;
+      fetch_held_next = 1'b1;
+      src_hot_next    = 3'b001 << next_fill_pair;
+      dst_hot_next    = 3'b001 << next_other_pair;
+    end
   end
 
   // Registers
 
-  logic fill_idle;
-  assign fill_idle = !beat_valid && !group_valid && flush_wait == 2'd0 &&
-                     !network_busy && !second_half;
-
-  logic [8:0] filled_blocks;
-  assign filled_blocks = {count[10:3] + 8'(|count[2:0]), 1'b0};
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      state        <= FILL;
-      ready_q      <= 1'b0;
-      first_beat   <= 1'b1;
-      beat_valid   <= 1'b0;
-      count        <= '0;
-      group_valid  <= 1'b0;
-      flush_wait   <= 2'd0;
-      second_half  <= 1'b0;
-      row_accepted <= 1'b0;
-      frame_error  <= 1'b0;
-      src_pair     <= 2'd0;
-      dst_pair     <= 2'd1;
-      src_hot      <= 3'b001;
-      dst_hot      <= 3'b010;
-      fetch_hot    <= 3'b100;
-      fetch_held   <= 1'b0;
-      merging      <= 1'b0;
-      slot_valid   <= 2'b00;
-      slot_wait    <= 2'b00;
-      slot_fresh   <= 2'b00;
-      first_take   <= 1'b0;
-      pass_flush   <= 1'b0;
+      state         <= FILL;
+      ready_q       <= 1'b0;
+      first_beat    <= 1'b1;
+      beat_valid    <= 1'b0;
+      count         <= '0;
+      group_valid   <= 1'b0;
+      flush_wait    <= 2'd0;
+      second_half   <= 1'b0;
+      row_accepted  <= 1'b0;
+      frame_error   <= 1'b0;
+      src_pair      <= 2'd0;
+      dst_pair      <= 2'd1;
+      src_hot       <= 3'b001;
+      dst_hot       <= 3'b010;
+      fetch_hot     <= 3'b100;
+      fetch_held    <= 1'b0;
+      merging       <= 1'b0;
+      fetch_role    <= 3'b000;
+      write_role    <= 3'b001;
+      read_role     <= 3'b000;
+      fetch_select  <= {FETCH_COPIES{3'b100}};
+      source_select <= {SOURCE_COPIES{3'b001}};
+      head_valid    <= 2'b00;
+      ahead_valid   <= 2'b00;
+      fresh         <= 2'b00;
+      active        <= 2'b00;
+      stream_valid  <= 2'b00;
+      priming       <= 1'b0;
+      prime_step    <= 2'd0;
+      first_take    <= 1'b0;
+      pass_flush    <= 1'b0;
     end else begin
-      // ---- input
+      // input
       ready_q <= ((state == FILL && !(beat_valid && batch_end)) || handover) && !xfer;
       beat_valid <= xfer;
       if (xfer && first_beat && (keep_lanes[0] || rid_tlast))
         first_beat <= 1'b0;
 
-      // ---- pack
+      // pack
       group_valid  <= 1'b0;
       row_accepted <= 1'b0;
       frame_error  <= 1'b0;
@@ -454,75 +470,94 @@ module batch_sorter
       if (flush_wait == 2'd1)
         group_valid <= 1'b1;
 
-      // ---- fill writes
+      // fill writes
       second_half <= run_valid;
 
-      // ---- fill done: start the passes or finish
-      if (state == FILL_DRAIN && fill_idle) begin
-        blocks     <= filled_blocks;
-        run_blocks <= 9'd2;
+      // roles
+      src_hot       <= src_hot_next;
+      dst_hot       <= dst_hot_next;
+      fetch_hot     <= fetch_hot_next;
+      fetch_held    <= fetch_held_next;
+      merging       <= merging_next;
+      fetch_role    <= fetch_hot_next & {3{fetch_held_next}};
+      write_role    <= merging_next ? dst_hot_next : src_hot_next;
+      read_role     <= merging_next ? src_hot_next : 3'b000;
+      fetch_select  <= {FETCH_COPIES{fetch_hot_next}};
+      source_select <= {SOURCE_COPIES{src_hot_next}};
+
+      // fill done: start the passes or finish
+      if (fill_written) begin
         if (filled_blocks > 9'd2) begin
-          state   <= PASS;
-          merging <= 1'b1;
+          state        <= PASS;
+          priming      <= 1'b1;
+          stream_valid <= 2'b11;
         end else
           state <= DONE;
       end
 
-      // ---- merge pass
+      // slot queues
+      fresh <= read_for;
+      for (int s = 0; s < 2; s++) begin
+        if (pop[s]) begin
+          head_valid[s]  <= ahead_valid[s] || fresh[s];
+          ahead_valid[s] <= 1'b0;
+        end else if (fresh[s]) begin
+          head_valid[s]  <= 1'b1;
+          ahead_valid[s] <= head_valid[s];
+        end
+        if (read_for[s])
+          stream_valid[s] <= stream_following[s] < blocks;
+      end
+
+      // two reads of each stream before the first merge of a pass
+      if (priming) begin
+        prime_step <= prime_step + 2'd1;
+        if (prime_step == 2'd3) begin
+          priming    <= 1'b0;
+          active     <= 2'b11;
+          first_take <= 1'b1;
+        end
+      end
+
+      // merge pass
       pass_flush <= 1'b0;
-      if (acting) begin
-        slot_fresh <= 2'b00;
-        if (read_enable)
-          slot_fresh[take_slot] <= 1'b1;
-        if (taking)
-          first_take <= 1'b0;
-        slot_valid <= valid_after;
-        slot_wait  <= wait_after;
+      if (taking) begin
+        first_take <= 1'b0;
+        active     <= active_after;
         if (merge_begins) begin
-          if (merge_has[0]) begin
-            slot_valid <= wait_after;
-            slot_wait  <= 2'b00;
+          if (holding_after != 2'b00) begin
+            active     <= holding_after;
             first_take <= 1'b1;
           end else begin
             state      <= PASS_DRAIN;
             pass_flush <= 1'b1;
           end
         end
-      end else
-        slot_fresh <= 2'b00;
-
-      if (state == PASS_DRAIN && !pass_flush && !merger_busy) begin
-        // pass written: swap source and destination
-        src_pair   <= dst_pair;
-        dst_pair   <= src_pair;
-        src_hot    <= dst_hot;
-        dst_hot    <= src_hot;
-        run_blocks <= {run_blocks[7:0], 1'b0};
-        if ({run_blocks[7:0], 1'b0} < blocks)
-          state <= PASS;
-        else begin
-          state   <= DONE;
-          merging <= 1'b0;
-        end
       end
 
-      // ---- handover and release
-      if (pair_release)
-        fetch_held <= 1'b0;
+      if (pass_written) begin
+        src_pair   <= dst_pair;
+        dst_pair   <= src_pair;
+        run_blocks <= longer_runs;
+        if (longer_runs < blocks) begin
+          state        <= PASS;
+          priming      <= 1'b1;
+          stream_valid <= 2'b11;
+        end else
+          state <= DONE;
+      end
+
+      // handover
       if (handover) begin
         state      <= FILL;
-        fetch_hot  <= src_hot;
-        fetch_held <= 1'b1;
         src_pair   <= next_fill_pair;
         dst_pair   <= next_other_pair;
-        src_hot    <= 3'b001 << next_fill_pair;
-        dst_hot    <= 3'b001 << next_other_pair;
         count      <= '0;
         first_beat <= 1'b1;
       end
     end
 
-    // ---- data registers, no reset
+    // data registers, no reset
     if (xfer) begin
       beat_rows <= rid_tdata;
       beat_keep <= keep_lanes;
@@ -536,42 +571,47 @@ module batch_sorter
       rows_accepted <= added;
       if (group_full) begin
         group_rows  <= joined;
-        group_size  <= 4'd8;
+        group_pad   <= 8'h00;
         group_index <= count[9:3];
         held        <= rotated;
       end else
         held <= joined;
     end
     if (flush_wait == 2'd1) begin
-      group_rows  <= held;
-      group_size  <= {1'b0, count[2:0]};
+      for (int j = 0; j < 8; j++) begin
+        group_rows[j] <= (3'(j) < count[2:0]) ? held[j] : 32'd0;
+        group_pad[j]  <= 3'(j) >= count[2:0];
+      end
       group_index <= count[9:3];
     end
 
-    // merge pass
-    if (state == FILL_DRAIN || state == PASS_DRAIN) begin
-      merge_base <= '0;
-      out_address <= '0;
-      for (int s = 0; s < 2; s++) begin
-        slot_next[s]      <= '0;
-        slot_end_block[s] <= '0;
+    // pass start
+    if (fill_written) begin
+      blocks     <= filled_blocks;
+      run_blocks <= 9'd2;
+    end
+    if (fill_written || pass_written) begin
+      stream_address[0] <= 9'd0;
+      stream_address[1] <= fill_written ? 9'd2 : longer_runs;
+      out_address       <= '0;
+    end
+
+    // slot queues
+    for (int s = 0; s < 2; s++) begin
+      if (read_for[s])
+        stream_address[s] <= stream_following[s];
+      fresh_last[s] <= stream_ends_run[s];
+      if (fresh[s]) begin
+        ahead[s]      <= src_block;
+        ahead_last[s] <= fresh_last[s];
+      end
+      if (pop[s] || !head_valid[s]) begin
+        head[s]      <= ahead_valid[s] ? ahead[s] : src_block;
+        head_last[s] <= ahead_valid[s] ? ahead_last[s] : fresh_last[s];
+        for (int p = 0; p < 3; p++)
+          steer_key[p][s] <= queued_key[s];
       end
     end
-    if (acting) begin
-      if (read_enable) begin
-        if (more[take_slot])
-          slot_next[take_slot] <= slot_next[take_slot] + 9'd1;
-        else begin
-          slot_next[take_slot]      <= merge_start[take_slot] + 9'd1;
-          slot_end_block[take_slot] <= merge_end[take_slot];
-        end
-      end
-      if (merge_begins)
-        merge_base <= merge_base + 10'(2 * run_blocks);
-    end
-    for (int s = 0; s < 2; s++)
-      if (slot_fresh[s])
-        head_q[s] <= src_block;
     if (merging && merger_out_valid)
       out_address <= out_address + 8'd1;
   end
@@ -582,7 +622,7 @@ module batch_sorter
                 group_valid || flush_wait != 2'd0 || network_busy ||
                 second_half || row_accepted || frame_error || count != 11'd0;
 
-  // scan_en drives no clock gate here: the top gates this block's clock.
+  // scan_en drives no clock gate here, because the top gates this block's clock
   logic unused;
   assign unused = scan_en;
 
