@@ -38,7 +38,21 @@ module batch_sorter
 
   // register copies, each bit driving at most 16 loads
   localparam int FETCH_COPIES = 16;
-  localparam int SOURCE_COPIES = 11;
+  localparam int SOURCE_COPIES = 12;
+
+  // compare of two keys as a tree, so that synthesis does not build a ripple chain
+  function automatic logic above(logic [32:0] a, logic [32:0] b);
+    logic [63:0] greater;
+    logic [63:0] equal;
+    greater = {31'd0, a & ~b};
+    equal   = {{31{1'b1}}, ~(a ^ b)};
+    for (int width = 32; width >= 1; width = width / 2)
+      for (int i = 0; i < width; i++) begin
+        greater[i] = greater[2 * i + 1] | (equal[2 * i + 1] & greater[2 * i]);
+        equal[i]   = equal[2 * i + 1] & equal[2 * i];
+      end
+    return greater[0];
+  endfunction
 
   typedef sort_entry_t [3:0] block_t;
 
@@ -52,7 +66,7 @@ module batch_sorter
 
   state_t state;
 
-  // Pair roles
+  // pair roles
 
   logic [1:0] src_pair, dst_pair;
   logic [2:0] src_hot, dst_hot, fetch_hot;
@@ -79,7 +93,7 @@ module batch_sorter
     endcase
   end
 
-  // Input beat
+  // input beat
 
   logic         ready_q;
   logic         xfer;
@@ -97,7 +111,7 @@ module batch_sorter
     for (int k = 0; k < 8; k++)
       keep_lanes[k] = rid_tkeep[4 * k];
 
-  // Pack into groups of eight
+  // pack into groups of eight
 
   logic [10:0]      count;
   logic [7:0][31:0] held;        // slots below count[2:0] hold IDs
@@ -135,7 +149,7 @@ module batch_sorter
       joined[j] = (3'(j) < fill_slot) ? held[j] : rotated[j];
   end
 
-  // Group register, pads already marked
+  // group register, pads already marked
 
   logic              group_valid;
   logic [7:0][31:0]  group_rows;
@@ -169,9 +183,9 @@ module batch_sorter
 
   logic second_half;  // writing entries 4..7 of the run
 
-  // Run streams
+  // run streams
 
-  // Slot 0 reads the first run of every merge and slot 1 the second, so each
+  // slot 0 reads the first run of every merge and slot 1 the second, so each
   // slot reads the blocks whose bit log2(run_blocks) equals the slot number,
   // in rising order, across merge boundaries.
   logic [8:0] blocks;
@@ -195,7 +209,7 @@ module batch_sorter
     end
   end
 
-  // Read data of the source pair
+  // read data of the source pair
 
   logic [127:0]      low_rdata [3];
   logic [127:0]      high_rdata [3];
@@ -207,17 +221,19 @@ module batch_sorter
     for (int p = 0; p < 3; p++)
       read_bits[p] = {high_rdata[p][106:64], high_rdata[p][42:0],
                       low_rdata[p][106:64], low_rdata[p][42:0]};
+    // three copies for each entry, so that no copy spans both macros
     for (int i = 0; i < 172; i++) begin
       source_bits[i] = 1'b0;
       for (int p = 0; p < 3; p++)
-        source_bits[i] = source_bits[i] | (source_select[i / 16][p] & read_bits[p][i]);
+        source_bits[i] = source_bits[i] |
+                         (source_select[3 * (i / 43) + (i % 43) / 16][p] & read_bits[p][i]);
     end
     src_block = block_t'(source_bits);
   end
 
-  // Head slots
+  // head slots
 
-  // Each slot queues up to two blocks of its stream: the head and the block
+  // each slot queues up to two blocks of its stream: the head and the block
   // ahead of it, which is either in its register or on the read data in the
   // cycle after its read. A read is issued only for a taken slot, so a slot
   // never holds more than two.
@@ -258,9 +274,9 @@ module batch_sorter
       queued_key[s] = ahead_valid[s] ? {ahead[s][0].pad, ahead[s][0].row}
                                      : {src_block[0].pad, src_block[0].row};
     end
-    take_slot = both_active ? (head_key[0] > head_key[1]) : forced_slot;
+    take_slot = both_active ? above(head_key[0], head_key[1]) : forced_slot;
     for (int p = 0; p < 3; p++)
-      steer_slot[p] = both_active ? (steer_key[p][0] > steer_key[p][1]) : forced_slot;
+      steer_slot[p] = both_active ? above(steer_key[p][0], steer_key[p][1]) : forced_slot;
     for (int s = 0; s < 2; s++) begin
       pop[s]           = taking && (take_slot == 1'(s));
       read_for[s]      = reading && (take_slot == 1'(s)) && stream_valid[s];
@@ -270,7 +286,7 @@ module batch_sorter
     merge_begins = taking && active_after == 2'b00;
   end
 
-  // Merger
+  // merger
 
   logic   merger_out_valid;
   block_t merger_out_block;
@@ -299,7 +315,7 @@ module batch_sorter
 
   logic [7:0] out_address;
 
-  // Write channel: fill runs, then merge output
+  // write channel, fill runs then merge output
 
   logic         write_enable;
   logic [7:0]   write_address;
@@ -320,10 +336,12 @@ module batch_sorter
     write_high = {21'd0, write_block[3], 21'd0, write_block[2]};
   end
 
-  // Macros
+  // macros
 
-  // Address and chip enable are formed for both slots from registers, so
+  // address and chip enable are formed for both slots from registers, so
   // only a 2:1 multiplexer lies between the run select and the macro pins.
+  // the fetch port joins at the last gate, since its request comes late from
+  // the offset fetcher.
   for (genvar p = 0; p < 3; p++) begin : g_pair
     logic       ce;
     logic       we;
@@ -333,17 +351,15 @@ module batch_sorter
 
     always_comb
       for (int s = 0; s < 2; s++) begin
-        ce_for[s]   = (fetch_role[p] && fetch_read) ||
-                      (write_role[p] && write_enable) ||
+        ce_for[s]   = (write_role[p] && write_enable) ||
                       (read_role[p] && reading && stream_valid[s]);
-        addr_for[s] = ({8{fetch_role[p]}} & fetch_address) |
-                      ({8{write_role[p]}} & write_address) |
+        addr_for[s] = ({8{write_role[p]}} & write_address) |
                       ({8{read_role[p]}} & stream_address[s][7:0]);
       end
 
-    assign ce   = steer_slot[p] ? ce_for[1] : ce_for[0];
+    assign ce   = (fetch_role[p] && fetch_read) || (steer_slot[p] ? ce_for[1] : ce_for[0]);
     assign we   = write_role[p] && write_enable;
-    assign addr = steer_slot[p] ? addr_for[1] : addr_for[0];
+    assign addr = ({8{fetch_role[p]}} & fetch_address) | (steer_slot[p] ? addr_for[1] : addr_for[0]);
 
     sram_256x128 u_low (
       .clk   (clk),
@@ -372,7 +388,7 @@ module batch_sorter
                         (fetch_select[i / 16][p] & (i < 128 ? low_rdata[p][i % 128] : high_rdata[p][i % 128]));
     end
 
-  // Pass and handover control
+  // pass and handover control
 
   logic fill_idle;
   logic fill_written;
@@ -407,7 +423,7 @@ module batch_sorter
     end
   end
 
-  // Registers
+  // registers
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -1,21 +1,3 @@
-// Streaming merger of two runs, four entries a cycle (doc/plan.rst, "Data
-// flow"). Each cycle it takes one block of four sorted entries, merges it
-// with the kept half (the four largest entries taken so far in this merge),
-// sends the lower four on and keeps the upper four.
-//
-// The merge of the two sorted fours is done by rank: all sixteen comparisons
-// of a kept entry with a taken entry are made at once from registers, each
-// entry's place in the merged eight follows from two of those bits, and each
-// of the eight places is a one-hot multiplexer. The result is the one that the
-// bitonic merge (half-cleaner plus two compare-exchange levels) gives, with
-// one comparator delay in the kept-half loop instead of three.
-//
-// The kept-half loop, kept -> compare -> select -> kept, is single-cycle. The
-// lower four leave in sorted order through one output register.
-//
-// take_first marks the first block of a merge: it only fills the kept half,
-// and the previous merge's kept half leaves instead. take_flush (with
-// take_first) ends a pass: the kept half leaves and nothing is kept.
 module block_merger
   import gather_pkg::*;
 (
@@ -32,6 +14,20 @@ module block_merger
   output logic              busy
 );
 
+  // compare of two keys as a tree, so that synthesis does not build a ripple chain
+  function automatic logic above(logic [32:0] a, logic [32:0] b);
+    logic [63:0] greater;
+    logic [63:0] equal;
+    greater = {31'd0, a & ~b};
+    equal   = {{31{1'b1}}, ~(a ^ b)};
+    for (int width = 32; width >= 1; width = width / 2)
+      for (int i = 0; i < width; i++) begin
+        greater[i] = greater[2 * i + 1] | (equal[2 * i + 1] & greater[2 * i]);
+        equal[i]   = equal[2 * i + 1] & equal[2 * i];
+      end
+    return greater[0];
+  endfunction
+
   logic              taken_valid;
   logic              taken_first;
   logic              taken_flush;
@@ -47,10 +43,10 @@ module block_merger
   always_comb begin
     for (int i = 0; i < 4; i++)
       for (int j = 0; j < 4; j++)
-        greater[i][j] = {kept[i].pad, kept[i].row} > {taken[j].pad, taken[j].row};
+        greater[i][j] = above({kept[i].pad, kept[i].row}, {taken[j].pad, taken[j].row});
   end
 
-  // Kept entry i lands at place i + p, where p taken entries lie below it;
+  // kept entry i lands at place i + p, where p taken entries lie below it;
   // taken entry j lands at place j + q, where q kept entries lie at or below
   // it. Both counts are thermometer codes since both fours are sorted.
   always_comb begin

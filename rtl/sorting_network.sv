@@ -1,8 +1,3 @@
-// Sorts a run of eight sort entries by {pad, row}: Batcher's odd-even merge
-// sort, 19 compare-exchanges in six levels, two levels to a pipeline stage.
-// One run may enter every cycle; out_valid pulses three cycles after in_valid.
-// The data registers load only with a valid run, so the output holds until
-// the next run arrives.
 module sorting_network
   import gather_pkg::*;
 (
@@ -21,9 +16,23 @@ module sorting_network
 
   typedef sort_entry_t [7:0] run_t;
 
+  // compare of two keys as a tree, so that synthesis does not build a ripple chain
+  function automatic logic above(logic [32:0] a, logic [32:0] b);
+    logic [63:0] greater;
+    logic [63:0] equal;
+    greater = {31'd0, a & ~b};
+    equal   = {{31{1'b1}}, ~(a ^ b)};
+    for (int width = 32; width >= 1; width = width / 2)
+      for (int i = 0; i < width; i++) begin
+        greater[i] = greater[2 * i + 1] | (equal[2 * i + 1] & greater[2 * i]);
+        equal[i]   = equal[2 * i + 1] & equal[2 * i];
+      end
+    return greater[0];
+  endfunction
+
   function automatic run_t exchange(run_t v, int i, int j);
     sort_entry_t t;
-    if ({v[i].pad, v[i].row} > {v[j].pad, v[j].row}) begin
+    if (above({v[i].pad, v[i].row}, {v[j].pad, v[j].row})) begin
       t = v[i];
       v[i] = v[j];
       v[j] = t;
