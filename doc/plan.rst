@@ -72,10 +72,14 @@ the source pair and writes the destination pair at four entries a cycle, so a
 full batch takes 7 x 256 cycles after a fill of 256 cycles, and the sorter
 alone sustains 0.5 rows a cycle.
 
-The merger holds the next block of four entries of each of the two runs being
-merged. Each cycle it compares the two blocks' first entries, takes the block
-with the smaller one, and reads that run's next block. This compare steers the
-sort-buffer address in the same cycle (the run-select loop). The taken block
+The merger holds, for each of the two runs being merged, the run's next block
+of four entries in a head register and the block after it prefetched. Each
+cycle it compares the two head registers' first entries, takes the block with
+the smaller one, moves that run's prefetched block into its head, and reads
+the run's following block. This compare steers the sort-buffer address in the
+same cycle (the run-select loop), from registers to the macro pins with no
+macro read in the loop. Each pass starts with four priming reads, two cycles
+more than a plain read-ahead. The taken block
 is merged with the four largest entries taken so far (the kept half): the
 lower four of the eight leave and the upper four are kept. The merge compares
 every kept entry with every taken entry at once, 16 compares from registers,
