@@ -111,6 +111,7 @@ module byte_fetcher
   // R capture
   logic                return_accept;
   logic [TAG_BITS-1:0] return_tag;
+  logic [7:0]          return_entry;
   logic                capture_valid;
   logic [511:0]        capture_data;
   logic [TAG_BITS-1:0] capture_tag;
@@ -312,14 +313,23 @@ module byte_fetcher
   always_ff @(posedge clk)
     if (rst) begin
       capture_tag <= '0;
-      capture_offset <= 1'b0;
-      capture_index <= '0;
       capture_error <= 1'b0;
     end else if (return_accept) begin
       capture_tag <= return_tag;
-      capture_offset <= tag_offset[return_tag];
-      capture_index <= tag_index[return_tag];
       capture_error <= rd_rresp[1];
+    end
+
+  // the ID comes late in the cycle, so the lookup is an AND-OR over its decode
+  always_comb begin
+    return_entry = '0;
+    for (int tag = 0; tag < NUM_TAGS; tag++)
+      return_entry |= {8{return_tag == TAG_BITS'(tag)}} & {tag_offset[tag], tag_index[tag]};
+  end
+
+  always_ff @(posedge clk)
+    if (return_accept) begin
+      capture_offset <= return_entry[7];
+      capture_index <= return_entry[6:0];
     end
 
   always_ff @(posedge clk)
