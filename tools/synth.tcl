@@ -19,8 +19,13 @@ foreach line [split [string trim [read [open $::env(DONT_USE_LIST)]]] \n] {
 }
 set_dont_use $banned
 
+# Adders had come out as FAx1 ripple chains in the compactor and a count in the byte fetcher as a
+# 24-level OR chain: the full adder stays out, and hand-written arithmetic is built anew.
+set_dont_use {FAx1_ASAP7_75t_L FAx1_ASAP7_75t_R FAx1_ASAP7_75t_SL}
+
 # registers stay as written, so that the rtl check and the equivalence check pair them by name
 set_design_rules -same_polarity
+set_design_rules -rebuild {adders chains counts}
 set_register_policy keep
 set_keep_registers
 
@@ -33,6 +38,10 @@ set_keep_hierarchy {batch_sorter offset_fetcher byte_fetcher compactor reorder_b
 read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
 link_design $::env(TOP)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+
+# Placement read 120 to 190 ps worse than the wire estimate of synthesis, so synthesis works to
+# 40 ps more setup uncertainty than the constraints.
+set_clock_uncertainty -setup 68 [all_clocks]
 
 synthesize -stages $out/stages
 write_hints $out/hints
