@@ -37,17 +37,19 @@ export LAYOUT_DIR = $(CURDIR)/$(LAYOUT)
 export FINAL_DIR = $(CURDIR)/$(FINAL)
 
 include tools/tools.mk
-
+-include checks/checks.mk
+-include models/models.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route gds equivalence clean FORCE
+.PHONY: all synth floorplan place cts route gds shift-timing feed-points equivalence equivalence-placed ci clean FORCE
 all: gds
 synth: $(SYNTH)/$(TOP).v
 floorplan: $(LAYOUT)/1_floorplan.odb
 place: $(LAYOUT)/2_place.odb $(LAYOUT)/2_place.png
 cts: $(LAYOUT)/3_cts.odb
 route: $(LAYOUT)/4_route.odb
-gds: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).png
+gds: $(FINAL)/$(TOP).gds $(FINAL)/$(TOP).png $(FINAL)/shift.log
+shift-timing: $(FINAL)/shift.log
 
 # A stage runs again when the content of its inputs changes, not their dates: each stamp holds
 # a hash of the stage's files and of the stamp before it, and is rewritten only when that differs.
@@ -113,13 +115,32 @@ $(FINAL)/$(TOP).gds: $(STAMPS)/gds.sha $(FINAL)/$(TOP).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(LEFS)" PICTURE_DEF=$< PICTURE=$@ \
 		openroad -no_splash -exit flow/picture.tcl > $*_png.log 2>&1
 
-$(LAYOUT)/2_place.def: $(LAYOUT)/2_place.odb
+# the shift mode on the final layout, in a session of its own
+$(FINAL)/shift.log: $(FINAL)/$(TOP).odb flow/shift_timing.tcl constraints/shift.sdc
+	SDC_FILE=$(CURDIR)/constraints/shift.sdc $(call lay_out,$@,flow/shift_timing.tcl)
+	grep -E '^(worst slack|tns|shift:)' $@
+
+# bump feed points on the M9 straps, for the IR analysis of sign-off
+feed-points: $(FINAL)/$(TOP).odb
+	$(call lay_out,$(FINAL)/feed_points.log,flow/feed_points.tcl)
+	grep -v '^\[\|^read \|^generated-by' $(FINAL)/feed_points.log
+
+$(LAYOUT)/2_place.def $(LAYOUT)/2_place.v: $(LAYOUT)/2_place.odb
 $(FINAL)/$(TOP).def: $(FINAL)/$(TOP).odb
 
 equivalence: $(SYNTH)/$(TOP).v
-	rm -rf build/equivalence
-	$(call write_equal_job,build/equivalence)
+	$(call write_equal_job,build/equivalence,$(SYNTH)/$(TOP).v)
 	$(call prove_equal,build/equivalence)
 
+# the placed netlist, chains stitched and buffers in, without the scan outputs
+equivalence-placed: $(LAYOUT)/2_place.v $(SYNTH)/$(TOP).v
+	$(call write_equal_job,build/equivalence_placed,$(LAYOUT)/2_place.v,$(placed_equal_keys))
+	tclsh scripts/remove_port.tcl scan_out build/equivalence_placed/net/netlist.v
+	$(call prove_equal,build/equivalence_placed,$(placed_reference_options))
+
+# what CI runs on every landing
+ci:
+	THREADS=8 scripts/ci.sh
+
 clean:
-	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(STAMPS) build/equivalence
+	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(STAMPS) build/equivalence build/equivalence_placed

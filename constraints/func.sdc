@@ -22,11 +22,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
-# scan_en is held low in the functional mode of sign-off only. The flow leaves it free so that
-# the shift paths get their hold repair along with the functional ones.
-if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
-    set_case_analysis 0 [get_ports scan_en]
-}
 
 # board side of every port, clocks included
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -40,10 +35,25 @@ set control [at_mean_arrival ctrl_clk]
 # rd_rlast is left unread: every read is a single beat (ARLEN 0), so RLAST is 1 on every R beat.
 set fabric_inputs [get_ports {rd_arready rd_rvalid rd_rdata[*] rd_rid[*] rd_rresp[*] rd_rlast}]
 set fabric_outputs [get_ports {rd_arvalid rd_araddr[*] rd_arid[*] rd_arlen[*] rd_arsize[*] rd_arburst[*] rd_rready}]
-set_input_delay {*}$core -max 420 $fabric_inputs
+# The fabric launches R data and holds AR at its own insertion delay of 350 ps. Behind a
+# shorter tree its data come later than the budget counts, and its registers hold later, by
+# 350 ps less the insertion at the rd_ port registers. The clock tree stage writes that lag;
+# until then the planned 30 ps stands.
+set fabric_lag 0.0
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set fabric_lag 30.0
+    set lag_file build/layout/fabric_lag.tcl
+    if {[info exists ::env(LAYOUT_DIR)]} {
+        set lag_file $::env(LAYOUT_DIR)/fabric_lag.tcl
+    }
+    if {[file exists $lag_file]} {
+        source $lag_file
+    }
+}
+set_input_delay {*}$core -max [expr {420 + $fabric_lag}] $fabric_inputs
 set_input_delay {*}$core -min 0 $fabric_inputs
 set_output_delay {*}$core -max 420 $fabric_outputs
-set_output_delay {*}$core -min 0 $fabric_outputs
+set_output_delay {*}$core -min [expr {-$fabric_lag}] $fabric_outputs
 
 # row IDs from the adjacent filter, west edge
 set row_inputs [get_ports {rid_tvalid rid_tdata[*] rid_tkeep[*] rid_tlast}]
@@ -73,6 +83,17 @@ set_input_delay {*}$core -max 375 $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
 set_output_delay {*}$core -max 375 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# scan_en is held low in the functional mode of sign-off only. The flow leaves it free so that
+# the shift paths get their hold repair along with the functional ones. Its setup at this
+# period is no real path, because scan_en changes only at the tester's 10 ns, and timing it
+# here had the clock gates' SE pins, clocked some 300 ps before the flops, lead every repair.
+# Its setup is timed in shift mode at the end of the flow.
+if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_false_path -setup -from [get_ports scan_en]
+}
 
 # The resets are asserted asynchronously and released through the two-stage synchronizers, so
 # their ports keep a bound of one core period to the synchronizer pins and no hold check.

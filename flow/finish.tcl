@@ -20,7 +20,12 @@ check_placement -verbose
 write_db $::env(FINAL_DIR)/gather_engine.odb
 write_def $::env(FINAL_DIR)/gather_engine.def
 
+# timing sees extracted wires only once they are read back, at each corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(FINAL_DIR)/gather_engine.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $::env(FINAL_DIR)/gather_engine.spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

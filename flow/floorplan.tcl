@@ -123,6 +123,7 @@ foreach inst [$block getInsts] {
 if {[llength $unplaced]} {
     error "floorplan: macros without a place: $unplaced"
 }
+check_macros
 
 # The pin channels are kept free of cells: rows stop 7 um short of every macro, which clears the
 # 14 um sort channels, and the 6 um left in each 20 um line-buffer channel is blocked for the

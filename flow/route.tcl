@@ -15,7 +15,7 @@ report_tns -digits 1
 # repair on global routes, with the touched nets routed again
 global_route -start_incremental
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -29,3 +29,8 @@ check_antennas
 
 detailed_route -output_drc $build/4_route_drc.rpt -verbose 1
 write_stage 4_route
+
+# the stage fails on any marker left by the router, ahead of extraction, which refuses shorts
+if {[file exists $build/4_route_drc.rpt] && [file size $build/4_route_drc.rpt] > 0} {
+    error "route: the router left violations, listed in $build/4_route_drc.rpt"
+}

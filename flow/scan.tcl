@@ -168,3 +168,78 @@ proc stitch_scan_chains {{count 24}} {
         }
     }
 }
+
+# scan_en reaches every scan flop and clock gate. Left to repair it became a chain of some 16
+# buffers, so it gets a tree here: loads are cut into strips by x and runs by y, each run of
+# at most 24 pins under one buffer, and the buffers are grouped again the same way.
+proc buffer_scan_enable {{cluster 24}} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set port_net [$block findNet scan_en]
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] ok x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+
+    set level 0
+    set buffers 0
+    while {[llength $loads] > $cluster} {
+        set groups [expr {int(ceil([llength $loads] / double($cluster)))}]
+        set strips [expr {int(ceil(sqrt($groups)))}]
+        set per_strip [expr {int(ceil([llength $loads] / double($strips)))}]
+        set sorted [lsort -integer -index 1 $loads]
+        set next {}
+        set index 0
+        for {set first 0} {$first < [llength $sorted]} {incr first $per_strip} {
+            set strip [lsort -integer -index 2 [lrange $sorted $first [expr {$first + $per_strip - 1}]]]
+            for {set start 0} {$start < [llength $strip]} {incr start $cluster} {
+                set members [lrange $strip $start [expr {$start + $cluster - 1}]]
+                set sum_x 0
+                set sum_y 0
+                foreach member $members {
+                    incr sum_x [lindex $member 1]
+                    incr sum_y [lindex $member 2]
+                }
+                set x [expr {$sum_x / [llength $members]}]
+                set y [expr {$sum_y / [llength $members]}]
+                set name scan_en_${level}_$index
+                set master [expr {$level == 0 ? "BUFx4_ASAP7_75t_R" : "BUFx8_ASAP7_75t_R"}]
+                set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                set net [odb::dbNet_create $block $name]
+                [$buffer findITerm Y] connect $net
+                foreach member $members {
+                    set iterm [lindex $member 0]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
+                set input [$buffer findITerm A]
+                $input connect $port_net
+                lappend next [list $input $x $y]
+                incr index
+                incr buffers
+            }
+        }
+        set loads $next
+        incr level
+    }
+
+    # a root at the pin, so that the board's driver sees no long wire
+    set pin [[$block findBTerm scan_en] getBBox]
+    set root [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_R] scan_en_root]
+    $root setLocation [$pin xMin] [$pin yMax]
+    $root setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_en_root]
+    foreach member $loads {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$root findITerm Y] connect $net
+    [$root findITerm A] connect $port_net
+    puts "scan: scan_en tree of [expr {$level + 1}] levels, [expr {$buffers + 1}] buffers"
+}
