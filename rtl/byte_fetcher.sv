@@ -51,7 +51,8 @@ module byte_fetcher
   localparam int TAG_BITS = $clog2(NUM_TAGS);
   localparam int QUOTA = NUM_TAGS / 4;
   localparam int QUOTA_BITS = $clog2(QUOTA + 1);
-  localparam int STRING_DEPTH = 4;
+  // deep enough for the strings whose lines fill every tag, about 1.8 lines a string
+  localparam int STRING_DEPTH = 64;
 
   typedef struct packed {
     row_t        row;
@@ -100,10 +101,11 @@ module byte_fetcher
   logic [6:0]  skid_id;
 
   // string queue
-  row_t        string_queue [STRING_DEPTH];
-  logic [1:0]  string_head;
-  logic [1:0]  string_tail;
-  logic [2:0]  string_count;
+  logic [48:0] string_queue [STRING_DEPTH];
+  logic [48:0] string_entry;
+  logic [5:0]  string_head;
+  logic [5:0]  string_tail;
+  logic [6:0]  string_count;
   logic        string_space;
   logic        string_push;
   logic        string_pop;
@@ -274,15 +276,17 @@ module byte_fetcher
       offset_tags <= offset_tags + QUOTA_BITS'(offset_issue) - QUOTA_BITS'(capture_valid && capture_offset);
 
   // string queue, in issue order
-  assign string_space = string_count != 3'(STRING_DEPTH);
+  assign string_space = string_count != 7'(STRING_DEPTH);
   assign string_push = byte_issue && !source_started || head_skip;
   assign string_valid = string_count != '0;
-  assign string_row = string_queue[string_head];
+  // the compactor needs only the line offset of the address
+  assign string_entry = string_queue[string_head];
+  assign string_row = '{last: string_entry[48], dup: string_entry[47], pos: string_entry[46:37], len: string_entry[36:6], addr: {34'd0, string_entry[5:0]}};
   assign string_pop = string_valid && string_ready;
 
   always_ff @(posedge clk)
     if (string_push)
-      string_queue[string_tail] <= source.row;
+      string_queue[string_tail] <= {source.row.last, source.row.dup, source.row.pos, source.row.len, source.row.addr[5:0]};
 
   always_ff @(posedge clk)
     if (rst) begin
@@ -291,10 +295,10 @@ module byte_fetcher
       string_count <= '0;
     end else begin
       if (string_push)
-        string_tail <= string_tail + 2'd1;
+        string_tail <= string_tail + 6'd1;
       if (string_pop)
-        string_head <= string_head + 2'd1;
-      string_count <= string_count + 3'(string_push) - 3'(string_pop);
+        string_head <= string_head + 6'd1;
+      string_count <= string_count + 7'(string_push) - 7'(string_pop);
     end
 
   // R capture, with the tag looked up on the way in

@@ -1,7 +1,7 @@
 module gather_engine
   import gather_pkg::*;
 #(
-  parameter int NUM_TAGS = 64
+  parameter int NUM_TAGS = 48
 ) (
   input  logic         clk,
   input  logic         rst_n,
