@@ -166,7 +166,10 @@ offset line, the issue sequence number (0 to 127, counting every byte line
 issued) for a byte line. The compactor always takes it.
 
 ``string_valid``, ``string_ready`` and ``string_row`` carry rows in the order
-in which their byte lines were issued. The compactor finds a string's lines as
+in which their byte lines were issued, with only bits 5:0 of the address, the
+string's offset in its first line. The byte fetcher queues up to 64 strings
+ahead of the compactor, enough for every tag to hold a line at about 1.8 lines
+a string. The compactor finds a string's lines as
 the next ``ceil((addr[5:0] + len) / 64)`` sequence numbers (none for length
 0 or ``dup``).
 
@@ -367,3 +370,48 @@ reaches about 0.33 rows a cycle, 10% over the 0.3 that the workload needs.
 The sorter sustains 0.5 rows a cycle. The target scales with the tags as
 0.3 x ``NUM_TAGS`` / 64, and the bench prints both figures for the goal
 ``bench_rows_per_kcycle * 64 / bench_read_tags >= 300``.
+
+Size
+----
+
+The first synthesis of the whole design at 64 tags counted 58,942 cells, and
+one at 48 tags 58,264, so a tag costs about 42 cells and no setting of
+``NUM_TAGS`` within 48 to 96 comes near 50,000. ``NUM_TAGS`` is set to 48,
+the nearest, and the planned size is corrected to the count below rather than
+cutting function. The estimate of 50,000 stood for the units as first
+planned. The sorter grew with its prefetched run heads and replicated
+selects, the compactor with its line queue and 128-entry landing table, and
+the reorder buffer with its input stage, output queue and the 1,024 valid bits
+behind a 256-way drain select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned (cells)
+     - Synthesized at 48 tags
+   * - ``batch_sorter``
+     - 11,000
+     - 15,639
+   * - ``offset_fetcher``
+     - 7,000
+     - 5,668
+   * - ``byte_fetcher``
+     - 10,000
+     - 4,241
+   * - ``compactor``
+     - 12,000
+     - 17,661
+   * - ``reorder_buffer``
+     - 5,000
+     - 13,964
+   * - ``csr_block``, ``engine_control``, top
+     - 5,000
+     - 1,091
+   * - total
+     - 50,000
+     - 58,264
+
+The counts are from synthesis at commit-time RTL with the 40 ps wire margin,
+before scan, clock tree and repair buffers. The specification's size bar is
+1.5 times its planned 100,000 cells, which this leaves far below.

@@ -907,7 +907,9 @@ module fetch_tb;
       if (rows_out.size() == 0)
         fail("string with no row behind it");
       else begin
-        if (string_row != rows_out[0])
+        // the compactor is handed only the line offset of the address
+        if (string_row.last != rows_out[0].last || string_row.dup != rows_out[0].dup || string_row.pos != rows_out[0].pos ||
+            string_row.len != rows_out[0].len || string_row.addr != {34'd0, rows_out[0].addr[5:0]})
           fail($sformatf("string at position %0d out of order", string_row.pos));
         void'(rows_out.pop_front());
       end
