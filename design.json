@@ -47,6 +47,7 @@
     "top": "gather_engine_tb",
     "files": [
       "model/gather_model.sv",
+      "tb/batch_check.sv",
       "tb/gather_engine_tb.sv"
     ],
     "inc": [],
@@ -54,7 +55,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=directed",
+      "+test=errors",
+      "+test=backpressure",
+      "+test=column",
+      "+test=reset_core",
+      "+test=reset_ctrl",
+      "+test=reset_both",
+      "+test=reset_min",
+      "+test=latency",
+      "+test=idle"
     ]
   },
   "spec": "doc/interface.rst",
