@@ -207,7 +207,7 @@ proc buffer_scan_enable {{cluster 24}} {
                 set y [expr {$sum_y / [llength $members]}]
                 set name scan_en_${level}_$index
                 set master [expr {$level == 0 ? "BUFx4_ASAP7_75t_R" : "BUFx8_ASAP7_75t_R"}]
-                set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+                set buffer [odb::dbInst_create $block [$db findMaster $master] ${name}_buffer]
                 $buffer setLocation $x $y
                 $buffer setPlacementStatus PLACED
                 set net [odb::dbNet_create $block $name]
@@ -230,7 +230,7 @@ proc buffer_scan_enable {{cluster 24}} {
 
     # a root at the pin, so that the board's driver sees no long wire
     set pin [[$block findBTerm scan_en] getBBox]
-    set root [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_R] scan_en_root]
+    set root [odb::dbInst_create $block [$db findMaster BUFx12_ASAP7_75t_R] scan_en_root_buffer]
     $root setLocation [$pin xMin] [$pin yMax]
     $root setPlacementStatus PLACED
     set net [odb::dbNet_create $block scan_en_root]
