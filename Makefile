@@ -41,7 +41,7 @@ include tools/tools.mk
 -include models/models.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route gds shift-timing feed-points equivalence equivalence-placed ci clean FORCE
+.PHONY: all synth floorplan place cts route gds shift-timing feed-points equivalence equivalence-placed ci signoff clean FORCE
 all: gds
 synth: $(SYNTH)/$(TOP).v
 floorplan: $(LAYOUT)/1_floorplan.odb
@@ -141,6 +141,13 @@ equivalence-placed: $(LAYOUT)/2_place.v $(SYNTH)/$(TOP).v
 # what CI runs on every landing
 ci:
 	THREADS=8 scripts/ci.sh
+
+# every level from the committed files to GDS, the whole sign-off run, then the project's own checks
+signoff: gds
+	status=0; \
+	signoff run signoff/gather_engine.toml -j $(THREADS) --out build/signoff/gather_engine || status=1; \
+	$(MAKE) -k checks THREADS=$(THREADS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(STAMPS) build/equivalence build/equivalence_placed

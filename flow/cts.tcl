@@ -77,7 +77,8 @@ proc clock_arrival {pin} {
 
 proc new_buffer {master name x y} {
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    # cells and nets share no name, which netlist readers refuse
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
     $inst setLocation [expr {int($x)}] [expr {int($y)}]
     $inst setPlacementStatus PLACED
     return $inst
@@ -160,7 +161,7 @@ dict for {name branch} $branches {
     while {[clock_arrival $pin] < $register_mean - 15 && $delays < 24} {
         incr delays
         insert_buffer -net [[[$driver findITerm Y] getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
-            -buffer_name ${name}_delay_$delays -net_name ${name}_delay_$delays
+            -buffer_name ${name}_delay_buffer_$delays -net_name ${name}_delay_$delays
         estimate_parasitics -placement
     }
     puts [format "cts: %s, %d delay buffers, macros at %.1f ps against %.1f ps at the registers" \
@@ -175,7 +176,7 @@ set delays 0
 while {[mean_clock_arrival clk ss] - [mean_clock_arrival ctrl_clk ss] > 15 && $delays < 16} {
     incr delays
     insert_buffer -net [$control_root getName] -buffer_cell BUFx4_ASAP7_75t_L \
-        -buffer_name ctrl_clk_delay_$delays -net_name ctrl_clk_delay_$delays
+        -buffer_name ctrl_clk_delay_buffer_$delays -net_name ctrl_clk_delay_$delays
     estimate_parasitics -placement
 }
 puts [format "cts: %d delay buffers on ctrl_clk, mean arrival %.1f ps against %.1f ps on clk" \

@@ -17,6 +17,18 @@ global_connect
 check_placement -verbose
 
 # the database and DEF before extraction, which drops the router's patches
+# cells and nets share no name, since the netlist readers of sign-off refuse it
+set block [ord::get_db_block]
+set clashes 0
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        incr clashes
+    }
+}
+if {$clashes > 0} {
+    error "finish: $clashes cells share their name with a net"
+}
+
 write_db $::env(FINAL_DIR)/gather_engine.odb
 write_def $::env(FINAL_DIR)/gather_engine.def
 

@@ -29,7 +29,7 @@ part() {
 
 # a sign-off run passes on its last line, PARTIAL at best, and never on FAIL, ERROR or no verdict
 function_checks() {
-    signoff run "$CONFIG" -j "$THREADS" --only lock,design,bench --out build/signoff/ci_function | tee /dev/stderr |
+    signoff run "$CONFIG" -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/signoff/ci_function | tee /dev/stderr |
         tail -1 | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 }
 
