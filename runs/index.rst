@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run of the layout flow on the full design at 0.937 ns.
+Slacks are at SS for setup and at FF for hold, in ps. Area is the
+standard-cell and macro area in um2. A run with a record of its own is named
+in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1
+     - 91dc136, units of 00:28
+     - placement
+     - -113.5
+     - -73.7
+     - -2.6
+     - n/a
+     - n/a
+     - 31,221
+     - ``r01_first_pass.rst``
+   * - 1
+     - same
+     - final, extracted
+     - -80.7
+     - -10.9
+     - -99.5
+     - 0
+     - 0
+     - n/a
+     - ``r01_first_pass.rst``
+   * - 2
+     - 68a037e
+     - final, extracted
+     - +26.4
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 32,287
+     - ``r02_clock_and_margin.rst``
+   * - 3
+     - 03f4d88 (48 tags, string queue of 64)
+     - final, extracted
+     - +30.6
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - n/a
+     - ``r03_throughput.rst``
+   * - 4
+     - f5b15a1
+     - final, extracted
+     - +55.2
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - n/a
+     - ``r04_signoff.rst``
