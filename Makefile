@@ -138,6 +138,10 @@ equivalence-placed: $(LAYOUT)/2_place.v $(SYNTH)/$(TOP).v
 	tclsh scripts/remove_port.tcl scan_out build/equivalence_placed/net/netlist.v
 	$(call prove_equal,build/equivalence_placed,$(placed_reference_options))
 
+# the README's picture, reduced from the final layout's
+doc/layout.png: $(FINAL)/$(TOP).png
+	convert $< -resize 50% -colors 64 $@
+
 # what CI runs on every landing
 ci:
 	THREADS=8 scripts/ci.sh

@@ -40,6 +40,26 @@ what = "unread_input"
 names = ["rd_rlast"]
 reason = "every burst has one beat, so the last flag carries no information"
 
+[[allow]]
+what = "constant_output"
+names = ["csr_bresp", "csr_rresp"]
+reason = "every control access is answered OKAY, unmapped addresses included"
+
+[[allow]]
+what = "unread_input"
+names = ["rid_tkeep[1]", "rid_tkeep[2]", "rid_tkeep[3]", "rid_tkeep[5]", "rid_tkeep[6]", "rid_tkeep[7]", "rid_tkeep[9]", "rid_tkeep[10]", "rid_tkeep[11]", "rid_tkeep[13]", "rid_tkeep[14]", "rid_tkeep[15]", "rid_tkeep[17]", "rid_tkeep[18]", "rid_tkeep[19]", "rid_tkeep[21]", "rid_tkeep[22]", "rid_tkeep[23]", "rid_tkeep[25]", "rid_tkeep[26]", "rid_tkeep[27]", "rid_tkeep[29]", "rid_tkeep[30]", "rid_tkeep[31]"]
+reason = "row IDs occupy whole 32-bit lanes, so only the first byte enable of each lane is read"
+
+[[allow]]
+what = "unread_input"
+names = ["csr_araddr[0]", "csr_araddr[1]", "csr_awaddr[0]", "csr_awaddr[1]"]
+reason = "registers are 32-bit words, so the two lowest address bits are ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["rd_rresp[0]", "rd_rid[6]"]
+reason = "a response of 2 or 3 is an error, so its low bit tells nothing; at 48 tags no tag reaches bit 6 of the ID"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
