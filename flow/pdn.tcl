@@ -15,8 +15,9 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # Default via arrays between M6 and M7 and between M8 and M9 break the spacing rules of the
-# deck, so these cuts get a wider pitch.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# deck, so these cuts get a wider pitch. The stack from M5 to M8 is kept to four rows of cuts,
+# because its M6 landing under the full width of an M8 strap broke the M6 width rule (M6.W.2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grids, M5 straps down to each SRAM's M4 supply stripes
@@ -24,6 +25,6 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 
     -orient {R0 MY} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 
 pdngen
