@@ -69,3 +69,13 @@ in the last column.
      - 0
      - n/a
      - ``r04_signoff.rst``
+   * - 5
+     - 52c1148
+     - final, extracted
+     - +36.7
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - n/a
+     - ``r04_signoff.rst``
