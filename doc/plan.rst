@@ -415,3 +415,12 @@ behind a 256-way drain select.
 The counts are from synthesis at commit-time RTL with the 40 ps wire margin,
 before scan, clock tree and repair buffers. The specification's size bar is
 1.5 times its planned 100,000 cells, which this leaves far below.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 5ab380f, the last change to ``rtl/``. From here an
+RTL change needs a reason from a report, a review or a failing test. The die
+is 291.11 x 209.25 um (60,915 um2, 1.39:1), sized by the floorplan script for
+52% starting utilization of the synthesized cells and the macros, and the
+outline belongs in the specification's limits from this point.
