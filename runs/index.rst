@@ -50,7 +50,7 @@ in the last column.
      - 32,287
      - ``r02_clock_and_margin.rst``
    * - 3
-     - 03f4d88 (48 tags, string queue of 64)
+     - 5ab380f (48 tags, string queue of 64)
      - final, extracted
      - +30.6
      - 0
