@@ -341,7 +341,6 @@ proc check_scan {block} {
         return
     }
 
-    set roots {}
     set lengths {}
     set visited [dict create]
     for {set chain 0} {$chain < $::chain_count} {incr chain} {
@@ -396,7 +395,6 @@ proc check_scan {block} {
             problem "chain $chain spans clock domains: $domains"
         }
         set root [lindex $domains 0]
-        dict lappend roots $root $length
         lappend lengths $length
         puts [format "chain %2d  %-8s %5d flops  %s" $chain $root $length \
             [expr {$inversions % 2 ? "inverting" : "non-inverting"}]]
@@ -413,15 +411,15 @@ proc check_scan {block} {
     figure scan_chain_longest [tcl::mathfunc::max {*}$lengths]
     figure scan_chain_shortest [tcl::mathfunc::min {*}$lengths]
 
-    # Balance is judged within each clock domain, since a domain's flops can't join a chain of another.
-    dict for {root counts} $roots {
-        set longest [tcl::mathfunc::max {*}$counts]
-        set shortest [tcl::mathfunc::min {*}$counts]
-        set spread [expr {$longest > 0 ? ($longest - $shortest) / double($longest) : 0.0}]
-        figure scan_balance_${root}_pct [format %.2f [expr {100 * $spread}]]
-        if {$spread > $::chain_balance} {
-            problem [format "%s chains run from %d to %d flops, %.1f%% apart" $root $shortest $longest [expr {100 * $spread}]]
-        }
+    # Shift time is set by the longest chain, so balance is judged against the mean over every
+    # chain, whichever clock domain it lies in.
+    set mean [expr {[tcl::mathfunc::double [dict size $visited]] / $::chain_count}]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set over [expr {$mean > 0 ? ($longest - $mean) / $mean : 0.0}]
+    figure scan_chain_mean [format %.1f $mean]
+    figure scan_longest_over_mean_pct [format %.2f [expr {100 * $over}]]
+    if {$over > $::chain_balance} {
+        problem [format "the longest chain holds %d flops, %.1f%% over the mean of %.1f" $longest [expr {100 * $over}] $mean]
     }
 }
 
@@ -519,15 +517,19 @@ run_check {
     }
 
     set block [read_design $def]
-    check_outline $block
-    check_utilisation $block $netlist
-    check_macros $block
-    check_pins $block
-    check_scan $block
-    check_flow_layers $flow_dir
-    check_supply_layers $block
-    check_signal_wires $def
-    if {[info exists ::env(ROUTED_DEF)] && $::env(ROUTED_DEF) ne ""} {
-        check_signal_wires [input_file ROUTED_DEF]
+    if {[setting CHECK_PARTS all] eq "scan"} {
+        check_scan $block
+    } else {
+        check_outline $block
+        check_utilisation $block $netlist
+        check_macros $block
+        check_pins $block
+        check_scan $block
+        check_flow_layers $flow_dir
+        check_supply_layers $block
+        check_signal_wires $def
+        if {[info exists ::env(ROUTED_DEF)] && $::env(ROUTED_DEF) ne ""} {
+            check_signal_wires [input_file ROUTED_DEF]
+        }
     }
 }

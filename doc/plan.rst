@@ -352,8 +352,10 @@ assertion also reaches the logic on one edge. All other registers reset
 synchronously, because no ASAP7 scan flop has an asynchronous reset.
 
 In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. The
-chains are kept within one clock domain, shared between the domains by flop
-count and balanced within 5% in length. Every flop is scanned except the
+chains are kept within one clock domain and shared between the domains by flop
+count. Shift time is set by the longest chain, so the chains count as balanced
+when the longest holds at most 5% more flops than the mean over all 24 (scan
+flops divided by 24). Every flop is scanned except the
 synchronizer stages, whose asynchronous reset no scan flop has.
 
 Throughput
