@@ -39,6 +39,7 @@ export FINAL_DIR = $(CURDIR)/$(FINAL)
 include tools/tools.mk
 -include checks/checks.mk
 -include models/models.mk
+include $(sort $(wildcard mk/*.mk))
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan place cts route gds shift-timing feed-points equivalence equivalence-placed ci signoff clean FORCE
