@@ -67,17 +67,28 @@ check-scan-shift: $(FINAL_NETLIST) $(CELL_MODELS)/cells.f
 	@$(call simulate,$(CHECKS)/scan_shift.log,scan_shift_tb,$(FINAL_NETLIST) -f $(CELL_MODELS)/cells.f $(MACRO_MODELS) tests/scan_shift_tb.sv $$(cat $(CHECKS)/scan_chains.args)); \
 	status=$$?; grep -E '^(chain|SCAN)' $(CHECKS)/scan_shift.log; grep -q '^SCAN PASS' $(CHECKS)/scan_shift.log && test $$status -eq 0
 
-# the RTL, and the synthesized netlist where it exists, from an unknown state
+# the RTL, and the synthesized netlist where it exists, from an unknown state, with each
+# domain's reset first in turn
 check-reset: $(CELL_MODELS)/cells.f
 	@mkdir -p $(CHECKS)
-	@$(call simulate,$(CHECKS)/reset_rtl.log,reset_x_tb,$(RTL) sim/*.v tests/reset_x_tb.sv); \
-	status=$$?; grep '^RESET' $(CHECKS)/reset_rtl.log; grep -q '^RESET PASS' $(CHECKS)/reset_rtl.log && test $$status -eq 0
-	@if [ -f $(SYNTH)/$(TOP).v ]; then \
-		$(call simulate,$(CHECKS)/reset_netlist.log,reset_x_tb,$(SYNTH)/$(TOP).v -f $(CELL_MODELS)/cells.f $(MACRO_MODELS) tests/reset_x_tb.sv); \
-		status=$$?; grep '^RESET' $(CHECKS)/reset_netlist.log; grep -q '^RESET PASS' $(CHECKS)/reset_netlist.log && test $$status -eq 0; \
-	else \
-		echo "note: no synthesized netlist yet, so the reset check ran on the RTL alone"; \
-	fi
+	@failed=0; \
+	for first in both core ctrl; do \
+		for design in rtl netlist; do \
+			if [ $$design = rtl ]; then \
+				files="$(RTL) sim/*.v"; \
+			elif [ -f $(SYNTH)/$(TOP).v ]; then \
+				files="$(SYNTH)/$(TOP).v -f $(CELL_MODELS)/cells.f $(MACRO_MODELS)"; \
+			else \
+				continue; \
+			fi; \
+			log=$(CHECKS)/reset_$${design}_$$first.log; \
+			$(call simulate,$$log,reset_x_tb,$$files tests/reset_x_tb.sv +first=$$first); \
+			status=$$?; grep -H '^RESET' $$log; \
+			grep -q '^RESET PASS' $$log && test $$status -eq 0 || { echo "FAIL reset: $$log"; failed=1; }; \
+		done; \
+	done; \
+	[ -f $(SYNTH)/$(TOP).v ] || echo "note: no synthesized netlist yet, so the reset check ran on the RTL alone"; \
+	test $$failed -eq 0
 
 # the bench's idle and workload runs on the final netlist, each run again to dump its window
 BENCH_FILES := model/gather_model.sv tb/batch_check.sv tb/gather_engine_tb.sv

@@ -75,36 +75,107 @@ module reset_x_tb;
     end
   end
 
-  int errors = 0;
+  // A domain's handshakes must be 0 from the third edge of its reset, where the reset reaches
+  // its logic, to the fourth edge after the reset rises. From there on every control output of
+  // the domain must be known. rid_tready follows CONTROL.ENABLE, so it is watched once both
+  // domains have left reset.
+  string core_names [6] = '{"rid_tready", "rd_arvalid", "rd_rready", "out_tvalid", "out_tlast", "out_tdest"};
+  string ctrl_names [6] = '{"csr_awready", "csr_wready", "csr_bvalid", "csr_arready", "csr_rvalid", "csr_irq"};
+  bit    core_watched = 1'b0;
+  bit    ctrl_watched = 1'b0;
+  bit    core_in_reset = 1'b0;
+  bit    ctrl_in_reset = 1'b0;
+  string step = "";
+  int    errors = 0;
 
-  task automatic expect_known(string phase);
-    logic [11:0] control;
-    string names [12] = '{"rid_tready", "rd_arvalid", "rd_rready", "out_tvalid", "out_tlast",
-      "out_tdest", "csr_awready", "csr_wready", "csr_bvalid", "csr_arready", "csr_rvalid", "csr_irq"};
-    control = {rid_tready, rd_arvalid, rd_rready, out_tvalid, out_tlast, out_tdest,
-      csr_awready, csr_wready, csr_bvalid, csr_arready, csr_rvalid, csr_irq};
-    for (int k = 0; k < 12; k++) begin
-      if ($isunknown(control[11 - k])) begin
-        if (errors < 20)
-          $display("RESET FAIL: %s is %b %s (%0t)", names[k], control[11 - k], phase, $realtime);
-        errors++;
-      end
+  function automatic void problem(string name, logic value, string phase);
+    if (errors < 20)
+      $display("RESET FAIL: %s is %b %s, %s (%0t)", name, value, phase, step, $realtime);
+    errors++;
+  endfunction
+
+  always @(negedge clk) begin
+    logic [5:0] core_outputs;
+    logic [5:0] ctrl_outputs;
+    core_outputs = {rid_tready, rd_arvalid, rd_rready, out_tvalid, out_tlast, out_tdest};
+    ctrl_outputs = {csr_awready, csr_wready, csr_bvalid, csr_arready, csr_rvalid, csr_irq};
+    for (int k = 0; k < 6; k++) begin
+      if (core_in_reset && k < 4 && core_outputs[5 - k] !== 1'b0)
+        problem(core_names[k], core_outputs[5 - k], "while the core is in reset");
+      else if (core_watched && (k > 0 || ctrl_watched) && $isunknown(core_outputs[5 - k]))
+        problem(core_names[k], core_outputs[5 - k], "after the core reset");
+      if (ctrl_in_reset && ctrl_outputs[5 - k] !== 1'b0)
+        problem(ctrl_names[k], ctrl_outputs[5 - k], "while the control logic is in reset");
+      else if (ctrl_watched && $isunknown(ctrl_outputs[5 - k]))
+        problem(ctrl_names[k], ctrl_outputs[5 - k], "after the control reset");
     end
-  endtask
+  end
 
-  task automatic expect_quiet(string phase);
-    if (rid_tready !== 1'b0 || rd_arvalid !== 1'b0 || rd_rready !== 1'b0 || out_tvalid !== 1'b0) begin
-      $display("RESET FAIL: core handshake not 0 %s (%b%b%b%b, %0t)", phase,
-        rid_tready, rd_arvalid, rd_rready, out_tvalid, $realtime);
-      errors++;
-    end
-  endtask
-
-  initial begin
-    // Power-up with both resets asserted and every other input unknown, but for scan_en: an
-    // unknown test enable would leave every gated clock unknown, and the reset with it.
+  // each reset at its minimum length, with its port's inputs unknown while the logic is in reset
+  task automatic core_reset();
+    #(PERIOD / 4.0);
     rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    core_in_reset = 1'b1;
+    #(PERIOD / 4.0);
+    {rid_tvalid, rid_tdata, rid_tkeep, rid_tlast} = 'x;
+    {rd_arready, rd_rvalid, rd_rdata, rd_rid, rd_rresp, rd_rlast} = 'x;
+    out_tready = 1'bx;
+    repeat (CORE_RESET_CYCLES - 3) @(posedge clk);
+    #(PERIOD / 4.0);
+    rst_n = 1'b1;
+    {rid_tvalid, rd_arready, rd_rvalid, out_tready} = '0;
+    repeat (4) @(posedge clk);
+    core_in_reset = 1'b0;
+    core_watched = 1'b1;
+    $asserton(0, dut);
+  endtask
+
+  task automatic ctrl_reset();
+    #(PERIOD / 4.0);
     ctrl_rst_n = 1'b0;
+    repeat (3) @(posedge ctrl_clk);
+    ctrl_in_reset = 1'b1;
+    #(PERIOD / 4.0);
+    {csr_awvalid, csr_awaddr, csr_wvalid, csr_wdata, csr_wstrb, csr_bready} = 'x;
+    {csr_arvalid, csr_araddr, csr_rready} = 'x;
+    repeat (CTRL_RESET_CYCLES - 3) @(posedge ctrl_clk);
+    #(PERIOD / 4.0);
+    ctrl_rst_n = 1'b1;
+    {csr_awvalid, csr_wvalid, csr_bready, csr_arvalid, csr_rready} = '0;
+    repeat (4) @(posedge ctrl_clk);
+    ctrl_in_reset = 1'b0;
+    ctrl_watched = 1'b1;
+  endtask
+
+  task automatic apply(string which, string start = "");
+    step = {which == "both" ? "both resets" : {which, " reset alone"}, start};
+    @(posedge ctrl_clk);
+    case (which)
+      "core": core_reset();
+      "ctrl": ctrl_reset();
+      default:
+        fork
+          core_reset();
+          ctrl_reset();
+        join
+    endcase
+    repeat (WATCHED_CYCLES) @(posedge clk);
+  endtask
+
+  // The reset named by +first= (core, ctrl or both) comes first, from power-up with every
+  // register and input unknown, and the other domain's own reset follows. Then each reset is
+  // applied once more from the known state. scan_en stays 0, because an unknown test enable
+  // would leave every gated clock unknown, and the reset with it.
+  initial begin
+    string first = "both";
+    void'($value$plusargs("first=%s", first));
+    $timeformat(-9, 3, " ns", 0);
+
+    // the design's own assertions hold only once the core has been reset
+    $assertoff(0, dut);
+    rst_n = 1'b1;
+    ctrl_rst_n = 1'b1;
     scan_en = 1'b0;
     scan_in = 'x;
     {rid_tvalid, rid_tdata, rid_tkeep, rid_tlast} = 'x;
@@ -113,34 +184,17 @@ module reset_x_tb;
     {csr_awvalid, csr_awaddr, csr_wvalid, csr_wdata, csr_wstrb, csr_bready} = 'x;
     {csr_arvalid, csr_araddr, csr_rready} = 'x;
 
-    // each reset at its minimum length, handshakes idle from its release
-    fork
-      begin
-        repeat (CORE_RESET_CYCLES) @(posedge clk);
-        expect_quiet("while the core is in reset");
-        #(PERIOD / 4.0);
-        rst_n = 1'b1;
-        {rid_tvalid, rd_rvalid, rd_arready, out_tready} = '0;
-      end
-      begin
-        repeat (CTRL_RESET_CYCLES) @(posedge ctrl_clk);
-        #(PERIOD / 4.0);
-        ctrl_rst_n = 1'b1;
-        {csr_awvalid, csr_wvalid, csr_bready, csr_arvalid, csr_rready} = '0;
-      end
-    join
+    apply(first, " from an unknown state");
+    apply(first == "core" ? "ctrl" : "core");
+    apply(first == "core" ? "core" : "ctrl");
+    apply("both");
 
-    // from the fifth edge after release, every control output is known
-    repeat (5) @(posedge ctrl_clk);
-    for (int cycle = 0; cycle < WATCHED_CYCLES; cycle++) begin
-      @(negedge clk);
-      expect_known("after reset");
-    end
-
-    if (errors == 0)
+    if (!core_watched || !ctrl_watched)
+      $error("RESET FAIL: a domain was never reset");
+    else if (errors == 0)
       $display("RESET PASS");
     else
-      $error("RESET FAIL: %0d unknown control outputs", errors);
+      $error("RESET FAIL: %0d unknown or active control outputs", errors);
     $finish;
   end
 
