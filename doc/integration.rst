@@ -1,0 +1,383 @@
+Integration notes
+=================
+
+``gather_engine`` is delivered as one hard block of 291.11 x 209.25 um in
+ASAP7. It holds about 78,000 standard cells besides fill and taps (layout
+run 5) and the engine's 14 SRAM macros, runs on ``clk`` at 1.067 GHz and on
+``ctrl_clk`` at half that rate, and occupies every metal layer from M1 to M9
+over its whole area. Its function,
+ports and registers are specified in *Interface*, and its floorplan,
+clocking and port budgets in *Implementation plan*.
+
+Figures name the run that made them. Layout run 5 is the base layout of the
+run table, ``full3`` is the whole sign-off run on layout run 4, and
+``check6`` is the set of sign-off checks repeated on run 5 after its power
+grid change. The hand-off views are built from the ECO's database. Figures
+that rest on the SRAMs' typical-only timing and power views are estimates.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period
+     - Mean insertion at SS (``full3``)
+   * - ``clk``
+     - north edge, M5
+     - 937 ps
+     - 320.9 ps
+   * - ``ctrl_clk``
+     - west edge, M4
+     - 1,874 ps
+     - 320.1 ps
+
+Both clocks come from one PLL, and every rising edge of ``ctrl_clk`` must
+coincide with every other rising edge of ``clk`` at the block's pins
+(*Interface*, section Clocks and resets). Paths between the two domains
+carry no synchronizer and are timed as synchronous. They were closed with
+the two pins aligned, so skew that the chip adds between the pins must be
+timed at the top with the models.
+
+``clk`` shares its root with the fabric's side of the read port, whose
+insertion delay is 350 ps. The block's tree is shorter. On run 5 the 684
+registers of the ``rd_`` port see ``clk`` 304.5 ps after the pin, so the
+fabric launches R data 45.5 ps later than a budget counted from those
+registers assumes, and samples AR 45.5 ps later too. The constraints add
+this fabric lag to the maximum delay of the ``rd_`` inputs and take it off
+the minimum delay of the ``rd_`` outputs (*Implementation plan*, section
+Port budgets).
+
+The budgets take the block's ``clk`` pin as the point from which the
+fabric's 350 ps count. Latency that the chip adds ahead of the block's pin
+and not ahead of the fabric moves the ``rd_`` margins by the same amount.
+Setup on the R inputs and hold on the AR outputs gain it, and hold on the R
+inputs and setup on the AR outputs lose it. The timing models carry the
+block's clock tree delay, so the top can time this directly.
+
+Port timing
+-----------
+
+Every port delay counts from the mean clock arrival at the block's
+registers. In the written constraints it refers to the clock pin of the
+register nearest that mean. The constraints drive every input with a
+BUFx2_ASAP7_75t_R and load every output with 5 fF. The outside shares are
+those of *Implementation plan*, section Port budgets. With run 5's fabric
+lag, the constraints of the hand-off read as follows (ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge, layer
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``rd_``
+     - north, M5
+     - ``clk``
+     - 465.5 and 0
+     - 420 and -45.5
+   * - ``rid_``
+     - west, M4
+     - ``clk``
+     - 330 and 0
+     - 330 and 0
+   * - ``out_``
+     - east, M4
+     - ``clk``
+     - 375 and 0
+     - 375 and 0
+   * - ``csr_``
+     - west, M4
+     - ``ctrl_clk``
+     - 940 and 0
+     - 940 and 0
+   * - ``scan_in``, ``scan_out``
+     - south, M5
+     - ``clk``
+     - 375 and 0
+     - 375 and 0
+
+In the functional mode ``scan_en`` is held at 0. The resets are asynchronous
+and have no budget. Inside the block each reset pin reaches its
+synchronizer within 937 ps, and no hold check applies to it.
+
+The port registers of ``clk`` lie within 18.4 ps of their mean arrival at
+SS, and those of ``ctrl_clk`` within 3.7 ps (``full3``). The tightest port
+paths of run 5 (``check6``) are listed below. They rest partly on the SRAM
+timing views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Corner
+     - Slack (ps)
+     - Path
+   * - Output setup
+     - SS
+     - 140.8
+     - ``u_core_reset`` to ``rd_rready``
+   * - Input hold
+     - SS
+     - 35.0
+     - ``rd_rid[1]`` to the R capture register
+   * - Output hold
+     - FF
+     - 32.5
+     - AR address register to ``rd_araddr[38]``
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - Clock
+     - Minimum length
+   * - ``rst_n``
+     - north edge, M5
+     - ``clk``
+     - 8 cycles (7.5 ns)
+   * - ``ctrl_rst_n``
+     - west edge, M4
+     - ``ctrl_clk``
+     - 8 cycles (15.0 ns)
+
+Both resets are active low and asynchronous at the pins, and each acts only
+while its clock runs. Each reaches the logic on the third rising edge of its
+clock after it falls and releases it after the fourth rising edge after it
+rises. The first transfer is taken from the fifth edge (*Interface*,
+section Resets). At power-up both are asserted together and released in
+either order once each has lasted its minimum length.
+
+``rst_n`` drops every read in flight. With the fabric running it may be
+asserted only after software has written 0 to ``CONTROL.ENABLE`` and read
+``STATUS.IDLE`` as 1, or together with the fabric's own reset.
+``ctrl_rst_n`` alone clears ``CONTROL``, ``IRQ_ENABLE`` and the pending
+column, and batches in flight finish.
+
+Programming
+-----------
+
+The registers are listed in *Interface*, section Registers. A normal session
+runs as follows.
+
+#. Read ``ID`` (0x47450100) and ``CAPABILITY`` (48 tags, 128 line-buffer
+   lines, batches of up to 1,024 row IDs).
+#. Write the 64-byte aligned bases of the offsets buffer and the data buffer
+   to ``OFFSET_BASE_LO``, ``OFFSET_BASE_HI``, ``DATA_BASE_LO`` and
+   ``DATA_BASE_HI``, then write 1 to ``COMMIT``. The column applies to beats
+   accepted from the fourth ``clk`` cycle after the commit's ``csr_bvalid``.
+#. Set the wanted bits of ``IRQ_ENABLE``, then write 1 to
+   ``CONTROL.ENABLE``.
+#. Send batches on ``rid_`` and take views and data on ``out_``. Each batch
+   sets ``STATUS.BATCH_DONE`` when its last view beat is accepted. Writing 1
+   clears it.
+#. A new column can be written and committed at any time. Each batch keeps
+   the column that it started with.
+#. To stop, end the last batch with TLAST, write 0 to ``CONTROL.ENABLE``
+   and wait for ``STATUS.IDLE``. A batch without TLAST never leaves the
+   engine.
+
+``READ_ERROR``, ``OFFSET_ERROR`` and ``FRAME_ERROR`` report faults of the
+fabric, the column and the row-ID stream, with the outcomes given in
+*Interface*, section Function.
+
+Scan
+----
+
+In the shift mode ``scan_en`` is 1, both clocks run at 10 ns with aligned
+edges, and the clock gates pass the clock. Every flop is on a chain except
+the synchronizer stages. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]`` and stays in one clock domain. Each scan flop passes its
+inverted output to the next, so a chain of odd length returns the complement
+of what was shifted in. The lengths below are the chain trace of the
+floorplan check on run 5. The scan shift simulation passed a pattern through
+every chain of run 4, whose chains have the same lengths, and has not been
+repeated on run 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+     - ``scan_out`` gives
+   * - 0, 1, 3, 5, 7, 9, 11, 13, 15, 17, 19, 21
+     - ``clk``
+     - 794
+     - the input
+   * - 2, 4, 6, 8, 10, 12, 14, 16, 18, 20, 22
+     - ``clk``
+     - 795
+     - the complement
+   * - 23
+     - ``ctrl_clk``
+     - 117
+     - the complement
+
+The chains hold 18,390 flops. A full load takes 795 shift cycles, 7.95 us
+at 10 ns.
+
+Supplies and power
+------------------
+
+The supply pins are the grid's M9 straps, 27 for ``VDD`` and 27 for
+``VSS``, each 1.6 um wide and running from y = 2.151 um to 207.099 um.
+``VSS`` straps start at x = 3.36 um and ``VDD`` straps at x = 5.96 um, each
+net at a pitch of 10.8 um. The grid has no other pins and no ring.
+
+The static IR-drop analysis feeds the grid from the chip's bumps, each a 16
+um pad over the block, on a 50 um pitch for each rail. ``VDD`` bumps stand
+at (25 + 50i, 25 + 50j) um and ``VSS`` bumps at (50i, 50j) um from the
+block's lower left corner, which gives 24 ``VDD`` and 30 ``VSS`` bumps. Each
+bump feeds every strap of its net under its pad at three points, at the
+pad's centre and at its lower and upper edges. ``make feed-points`` prints
+the 120 ``VDD`` and 108 ``VSS`` points, which the sign-off configuration
+lists as its power sources. The chip must place its bumps the same way, or
+the drop below no longer holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``VDD``
+     - ``VSS``
+     - Limit
+   * - ``full3`` (run 4)
+     - 1.52%
+     - 1.87%
+     - 2.5%
+   * - ``check6`` (run 5, via stacks of four rows)
+     - 1.84%
+     - 2.34% (14.8 mV)
+     - 2.5%
+
+The drop is taken with ideal supplies at the bump points and rests on the
+SRAM power figures, so it is an estimate. The drop of the chip's own
+network to the bumps adds to it, and on run 5 only 0.16% of the 2.5% is
+left for that.
+
+For the IR analysis each fakeram_256x128 dissipates 3.5 mW and each
+fakeram7_64x256 3.0 mW, 47.0 mW for the 14 macros, as the specification's
+limits state. The power check of ``full3`` computed each macro's power from
+its typical-only Liberty view, with the activity of the bench's sustained
+workload at SS in the functional mode. These figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Cell
+     - Count
+     - Stated for IR, each (mW)
+     - Workload, each (mW)
+   * - Sort buffers
+     - fakeram_256x128
+     - 6
+     - 3.5
+     - 2.95 to 2.97
+   * - View store
+     - fakeram_256x128
+     - 4
+     - 3.5
+     - 2.73 to 2.74
+   * - Line buffer
+     - fakeram7_64x256
+     - 4
+     - 3.0
+     - 2.77 to 2.99
+   * - All
+     -
+     - 14
+     - 47.0 in all
+     - 40.2 in all
+
+Of each workload figure, 0.13 mW is leakage. The block's total on the
+workload is 105.4 mW (``full3``). The standard cells take 18.1 mW of it
+(clock 8.0, sequential 4.9, combinational 5.2, leakage included). The
+macros are counted at 87.2 mW, the stated 47.0 mW added to the 40.2 mW of
+their Liberty power.
+
+Views
+-----
+
+``make handoff`` builds the views into ``build/handoff`` from the ECO's
+database (``build/eco``). The make variable ``HANDOFF_DB`` names another
+database, and ``HANDOFF_RULES`` other extraction rules. ``make views``
+copies the abstract and the three timing models into ``views/``, where they
+are kept under version control and compared with a fresh build by the
+sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made by
+   * - ``gather_engine.gds``
+     - Layout, kit cells merged
+     - The ECO's GDS, copied
+   * - ``gather_engine.v``
+     - Netlist without supplies, taps, fill and decaps
+     - The layout tool's netlist writer
+   * - ``gather_engine_pg.v``
+     - Netlist of every cell, supply pins connected
+     - The same, with supplies
+   * - ``gather_engine.lef``
+     - Abstract: outline, signal pins, ``VDD`` and ``VSS`` on the M9 straps,
+       every layer from M1 to M9 blocked over the die
+     - The layout tool's abstract writer
+   * - ``gather_engine_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
+     - One layout session a corner, the functional mode
+   * - ``gather_engine_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - Extracted parasitics
+     - Extraction in each model's session
+   * - ``gather_engine.sdc``, ``gather_engine_shift.sdc``
+     - Constraints of the functional and the shift mode, every figure a
+       number
+     - The timer's constraint writer
+
+Each timing model is written in a session with one corner loaded. With
+several loaded, every model would take the slow corner's clock-to-output.
+Each session extracts the layout with the extraction rules of the late kit
+update and the flow's via resistance, reads the result back, and applies the
+functional constraints with ``scan_en`` held at 0. The board's driving cell
+is left out of these constraints, so that no arc counts a driver that the
+chip does not have. With the present layout tool the models come out the
+same either way. The kit has one set of extraction rules, so the three
+parasitic files hold the same wire model and differ only in the last digit
+of a few coupling values. Two builds from one database give identical
+files.
+
+The written constraints are those of the two sign-off modes, driving cell
+included. Each port delay refers to a register clock pin of the netlist, so
+they are read together with ``gather_engine.v`` and a parasitic file. They
+need none of the project's scripts.
+
+Known limits
+------------
+
+- The design is not signed off. The open items stand in the sign-off
+  configuration's pending list.
+- The SRAMs have typical timing and power views only. Every figure and model
+  arc through a macro rests on them and is an estimate, with the macros'
+  delays derated by 10% in every mode.
+- The kit has no drawn layout for the SRAMs. The GDS holds each macro as its
+  LEF outline and pins.
+- The timing models are of the functional mode alone. Shift-mode timing at
+  the top needs the netlist, a parasitic file and
+  ``gather_engine_shift.sdc``.
+- The abstract blocks every layer over the die, so the chip routes nothing
+  across the block and reaches its supplies only from above M9.
+- On run 5 the block's IR drop leaves 0.16% of the rail's 2.5% for the
+  chip's own network.
+- Idle power against full load is not measured on the final netlist.
