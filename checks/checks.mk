@@ -126,6 +126,7 @@ check-scripts-fail: $(CELL_MODELS)/cells.f
 	@$(call expect_failure,floorplan_missing,no file,$(call bad_check,floorplan,PLACED_DEF=$(BAD)/missing.def SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow))
 	@$(call expect_failure,scan_balance,over the mean,$(call bad_check,floorplan,PLACED_DEF=$(BAD)/scan_balance_bad.v SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow CHECK_PARTS=scan))
 	@$(call expect_failure,clock_tree,no routed wires,$(call bad_check,clock_tree,ROUTED_DEF=$(BAD)/floorplan_bad.def CHECK_MODE=func SDC=constraints/func.sdc))
+	@$(call expect_failure,clock_tree_skew,clk in func at SS: skew,$(call bad_check,clock_tree,ROUTED_DEF=$(BAD)/clock_tree_bad.def SPEF=$(BAD)/clock_tree_bad.spef CHECK_MODE=func SDC=$(BAD)/clock_tree_bad.sdc))
 	@$(call expect_failure,vt_share,SLVT share,$(call bad_check,vt_share,DESIGN=$(BAD)/slvt_ungated.v))
 	@$(call expect_failure,gated_flops,behind a clock gate,$(call bad_check,gated_flops,DESIGN=$(BAD)/slvt_ungated.v))
 	@$(call expect_failure,banned_cells,instances of banned cells,$(call bad_check,banned_cells,DESIGN=$(BAD)/slvt_ungated.v))

@@ -16,29 +16,25 @@ proc report_text {command} {
     return $text
 }
 
-# latency and skew of rising edges at the register and macro clock pins
-proc rise_latency {clock corner} {
-    set text [report_text [list report_clock_latency -clocks $clock -scenes $corner -digits 1]]
-    set rise [string first "rise -> rise" $text]
-    if {$rise < 0} {
-        error "no rising latency for $clock at $corner:\n$text"
-    }
-    set section [string range $text $rise end]
-    if {![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\s*$} $section -> least most]} {
-        error "can't read the latency of $clock at $corner:\n$text"
-    }
-    if {![regexp -line {^\s*(-?[0-9.]+)\s+skew\s*$} $section -> skew]} {
-        error "can't read the skew of $clock at $corner:\n$text"
-    }
-    list $least $most $skew
-}
-
 proc has_wiring {path} {
     set channel [open $path]
     set text [read $channel]
     close $channel
     set start [string first "\nNETS " $text]
     expr {$start >= 0 && [regexp {(?:ROUTED|FIXED)\s+M[0-9]+\s} [string range $text $start end]]}
+}
+
+# {clock {pin latency}} of the rising edge at each sink, taken midway between the early and
+# late arrival so that the OCV derates cancel
+proc sink_latencies {sinks corner} {
+    set found {}
+    foreach pin $sinks {
+        set text [report_text [list report_arrival -scene $corner -digits 3 $pin]]
+        foreach {match clock early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+            dict set found $clock [get_full_name $pin] [expr {($early + $late) / 2.0}]
+        }
+    }
+    return $found
 }
 
 run_check {
@@ -59,7 +55,42 @@ run_check {
             read_liberty -corner $corner $lib
         }
     }
-    read_design $def
+    set block [read_design $def]
+
+    # The technology LEF gives the cut layers no resistance, so they take the kit's via values
+    # before extraction, as in sign-off. The timer sees extracted wires only once they are
+    # read back from a SPEF.
+    set extracted [expr {$spef eq ""}]
+    if {$extracted} {
+        set channel [open [platform_dir]/setRC.tcl]
+        foreach line [split [read $channel] \n] {
+            if {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> via kilohms]} {
+                [[ord::get_db_tech] findLayer $via] setResistance [expr {$kilohms * 1000.0}]
+            }
+        }
+        close $channel
+        extract_parasitics -ext_model_file [platform_dir]/rcx_patterns.rules
+        close [file tempfile spef clock_tree.spef]
+        write_spef $spef
+        note "parasitics extracted from the routed DEF, with via resistance"
+    } else {
+        note "parasitics from [file tail $spef]"
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $spef
+    }
+    if {$extracted} {
+        file delete $spef
+    }
+
+    # a SPEF of another layout leaves most drivers bare
+    set text [report_text report_parasitic_annotation]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> bare]} {
+        error "can't read the parasitic annotation:\n$text"
+    }
+    if {$bare > 0.05 * [llength [$block getNets]]} {
+        error "$bare drivers have no parasitics"
+    }
 
     set ::clock_tree_built 1
     read_sdc $sdc
@@ -71,33 +102,99 @@ run_check {
         unset_case_analysis [get_ports scan_en]
     }
 
-    if {$spef ne ""} {
-        foreach corner $corners {
-            read_spef -corner $corner $spef
-        }
-        note "parasitics from [file tail $spef]"
-    } else {
-        extract_parasitics -ext_model_file [platform_dir]/rcx_patterns.rules
-        note "parasitics extracted from the routed DEF"
+    # register and macro clock pins, which leave out the integrated clock gates
+    set sinks [all_registers -clock_pins]
+    set owner {}
+    foreach pin $sinks {
+        dict set owner [get_full_name [get_cells -of_objects $pin]] [get_full_name $pin]
     }
-    report_worst_slack -max
+
+    set latency {}
+    foreach corner $corners {
+        dict set latency $corner [sink_latencies $sinks $corner]
+    }
+    foreach clock $clocks {
+        if {![dict exists $latency SS $clock]} {
+            error "no register or macro takes $clock"
+        }
+    }
+
+    # launch and capture sinks of the paths between the two clocks, found from the smaller one
+    lassign $clocks large small
+    set pairs {}
+    foreach name [dict keys [dict get $latency SS $small]] {
+        set cell [get_cells -of_objects [get_pins $name]]
+        set data {}
+        foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+            if {[get_full_name $input] ne $name} {
+                lappend data $input
+            }
+        }
+        foreach start [get_fanin -to $data -startpoints_only -flat] {
+            set other [get_full_name [get_cells -of_objects $start]]
+            if {[dict exists $owner $other] && [dict exists $latency SS $large [dict get $owner $other]]} {
+                dict set pairs [list [dict get $owner $other] $large $name $small] 1
+            }
+        }
+        set outputs [get_pins -of_objects $cell -filter "direction == output"]
+        foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+            set other [get_full_name [get_cells -of_objects $end]]
+            if {[dict exists $owner $other] && [dict exists $latency SS $large [dict get $owner $other]]} {
+                dict set pairs [list $name $small [dict get $owner $other] $large] 1
+            }
+        }
+    }
+    if {[dict size $pairs] == 0} {
+        error "no register path crosses between $large and $small"
+    }
+    note "[llength $sinks] register and macro clock pins, [dict size $pairs] register pairs between $large and $small"
 
     foreach corner $corners {
         foreach clock $clocks {
-            lassign [rise_latency $clock $corner] least most skew
+            set pins [dict get $latency $corner $clock]
+            set ranked [lsort -real -stride 2 -index 1 $pins]
+            lassign [lrange $ranked 0 1] earliest least
+            lassign [lrange $ranked end-1 end] latest most
+            set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+            set skew [expr {$most - $least}]
             set tag ${clock}_${mode}_[string tolower $corner]
-            figure insertion_max_${tag}_ps $most
-            figure insertion_min_${tag}_ps $least
-            figure skew_${tag}_ps $skew
+            figure insertion_min_${tag}_ps [format %.1f $least]
+            figure insertion_mean_${tag}_ps [format %.1f $mean]
+            figure insertion_max_${tag}_ps [format %.1f $most]
+            figure skew_${tag}_ps [format %.1f $skew]
             if {$corner ne "SS"} {
                 continue
             }
+            note [format "%s: %d sinks, earliest %s at %.1f ps, latest %s at %.1f ps" \
+                $tag [dict size $pins] $earliest $least $latest $most]
             if {$most > $insertion_limit} {
-                problem "$clock in $mode at SS: insertion delay $most ps is over $insertion_limit ps"
+                problem [format "%s in %s at SS: insertion delay %.1f ps is over %.1f ps" $clock $mode $most $insertion_limit]
             }
             if {$skew > $skew_limit} {
-                problem "$clock in $mode at SS: skew $skew ps is over $skew_limit ps"
+                problem [format "%s in %s at SS: skew %.1f ps is over %.1f ps" $clock $mode $skew $skew_limit]
             }
+        }
+
+        # capture less launch, the worst of either sign
+        set worst 0.0
+        set worst_pair {}
+        foreach pair [dict keys $pairs] {
+            lassign $pair launch launch_clock capture capture_clock
+            set skew [expr {[dict get $latency $corner $capture_clock $capture] - [dict get $latency $corner $launch_clock $launch]}]
+            if {abs($skew) >= abs($worst)} {
+                set worst $skew
+                set worst_pair [list $launch $capture]
+            }
+        }
+        set tag ${mode}_[string tolower $corner]
+        figure crossing_skew_${tag}_ps [format %.1f [expr {abs($worst)}]]
+        if {$corner ne "SS"} {
+            continue
+        }
+        note [format "crossing_%s: worst pair launches at %s and captures at %s, %+.1f ps" $tag {*}$worst_pair $worst]
+        if {abs($worst) > $skew_limit} {
+            problem [format "paths between %s and %s in %s at SS: skew %.1f ps is over %.1f ps" \
+                $large $small $mode [expr {abs($worst)}] $skew_limit]
         }
     }
 }

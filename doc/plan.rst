@@ -222,6 +222,17 @@ Each unit's ``busy`` output is 1 in every cycle after which its registers
 would change with no new input transfer, and every pulse output is 0 while
 ``busy`` is 0. Stopping the clock while ``busy`` is 0 is then invisible.
 
+Clock tree
+----------
+
+Skew and insertion delay are measured at the clock pins of registers and
+macros, for each clock alone, and between the launching and capturing
+registers of every path between ``clk`` and ``ctrl_clk``. A clock gate's own
+clock pin is an inner node of the tree and is judged by the gating checks of
+sign-off, not as a sink. Each latency is the rising-edge arrival midway
+between the early and late arrival, so that the OCV derates cancel, with the
+parasitics extracted from the routed layout, via resistance included.
+
 Memories
 --------
 
