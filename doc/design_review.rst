@@ -30,8 +30,9 @@ R1 to R11 come from the first review of the plan, C1 to C4 from a second one.
      - high
      - Run select and the kept-half update are both single-cycle loops;
        only the output side is pipelined.
-     - Placed timing of both loops at SS; bench bound of 2,100 cycles from
-       the last beat of a 1,024-row batch to its first offset read.
+     - Placed and sign-off timing of both loops at SS; bench run
+       ``latency``, whose full batch that finds the engine idle must see its
+       first offset read within 2,100 cycles of its last beat.
    * - R3
      - A byte line shared by two strings is freed after the first string
        and read for the second after it has been reused.
@@ -45,7 +46,8 @@ R1 to R11 come from the first review of the plan, C1 to C4 from a second one.
        still reads them, and the line buffer while the compactor is idle.
      - high
      - Each coarse gate is enabled by every unit that uses its state.
-     - Bench runs with idle gaps between batches; gated-flop script.
+     - Bench runs with idle gaps between batches (``idle``, ``workload``);
+       gated-flop check (``make check-gated-flops``).
    * - R5
      - At 96 tags the sorter and a bank fixed at issue give 0.41 to 0.44
        rows a cycle, below the scaled 0.45.
@@ -59,8 +61,10 @@ R1 to R11 come from the first review of the plan, C1 to C4 from a second one.
      - high
      - Every gate enable includes the synchronized reset; the minimum reset
        length covers the gate latency.
-     - Four-state reset simulation; resets at minimum length from a random
-       start.
+     - Four-state reset script (``make check-reset``): each reset alone and
+       both, at minimum length from an unknown state, on the RTL and the
+       synthesized netlist; bench runs ``reset_core``, ``reset_ctrl``,
+       ``reset_both`` and ``reset_min``.
    * - R7
      - A short-string batch in descending order drains last, and the next
        batch's first data beat leaves before it.
@@ -78,21 +82,26 @@ R1 to R11 come from the first review of the plan, C1 to C4 from a second one.
        193.5 um core.
      - high
      - One row of two mirrored pairs, each with its own channel.
-     - Floorplan script, its picture and sign-off placement and macros.
+     - Floorplan check (``make check-floorplan``), the layout picture, and
+       sign-off placement and macros.
    * - R10
      - Wide AOI and OAI cells allowed in the base cost the ECO at least two
        changed instances each, near its 4% budget before timing repair.
      - high
      - Banned classes on the don't-use list from the first synthesis; base
        aims at 40 ps of setup slack.
-     - Banned-cell count at each synthesis; ECO change count and slack.
+     - Banned-cell count at each synthesis and on each layout
+       (``make check-banned-cells``); the ECO record's change count and
+       slack.
    * - R11
      - Two gate levels on a 300 ps tree give 370 to 385 ps of insertion
        against the 350 ps cap.
      - medium
      - Coarse gates as the first level after the root buffer, fine gates
        at the leaves, base tree aimed at 320 ps.
-     - Skew and insertion script at SS on the base and ECO layouts.
+     - Own clock-tree check (``make check-clock-tree``) at SS, TT and FF on
+       the base and ECO layouts, at register and macro clock pins; sign-off
+       clocks.
    * - C1
      - Column bases written for the next batch redirect the fetches of a
        batch still in flight, and a read between the two halves of a 40-bit
