@@ -90,21 +90,22 @@ check-reset: $(CELL_MODELS)/cells.f
 	[ -f $(SYNTH)/$(TOP).v ] || echo "note: no synthesized netlist yet, so the reset check ran on the RTL alone"; \
 	test $$failed -eq 0
 
-# the bench's idle and workload runs on the final netlist, each run again to dump its window
+# the bench's idle and workload runs on the final netlist, each dumping its own window
 BENCH_FILES := model/gather_model.sv tb/batch_check.sv tb/gather_engine_tb.sv
-power_window_idle := idle_start_ns idle_end_ns
-power_window_workload := steady_start_ns steady_end_ns
+POWER_SPEF := $(or $(SPEF),$(FINAL)/$(TOP).spef)
 
-$(CHECKS)/power_%.vcd: $(FINAL_NETLIST) $(CELL_MODELS)/cells.f
-	@$(call simulate,$(CHECKS)/power_$*.log,gather_engine_tb,$(FINAL_NETLIST) -f $(CELL_MODELS)/cells.f $(MACRO_MODELS) $(BENCH_FILES) +test=$*) || true
-	@from=$$(awk '$$1 == "FIGURE" && $$2 == "$(word 1,$(power_window_$*))" {print $$3}' $(CHECKS)/power_$*.log); \
-	to=$$(awk '$$1 == "FIGURE" && $$2 == "$(word 2,$(power_window_$*))" {print $$3}' $(CHECKS)/power_$*.log); \
-	test -n "$$from" -a -n "$$to" || (echo "FAIL idle_power: no window in the $* run"; false) && \
-	$(call simulate,$(CHECKS)/power_$*_dump.log,power_dump_tb,$(FINAL_NETLIST) -f $(CELL_MODELS)/cells.f $(MACRO_MODELS) $(BENCH_FILES) tests/power_dump_tb.sv +test=$* +dump=$@ +from_ns=$$from +to_ns=$$to) || true
+# The simulator ends the dump with every net unknown and a last stamp at the end of the run,
+# which would stretch the window, so the dump is cut where the window closed.
+$(CHECKS)/power_%.vcd: $(FINAL_NETLIST) $(CELL_MODELS)/cells.f tests/power_dump_tb.sv $(BENCH_FILES)
+	@rm -f $@
+	@$(call simulate,$(CHECKS)/power_$*.log,power_dump_tb,$(FINAL_NETLIST) -f $(CELL_MODELS)/cells.f $(MACRO_MODELS) $(BENCH_FILES) tests/power_dump_tb.sv +test=$* +dump=$@) || true
+	@grep -E '^(FIGURE dump_|POWER DUMP|BENCH)' $(CHECKS)/power_$*.log
 	@test -s $@ || (echo "FAIL idle_power: the $* run left no activity dump"; false)
+	@end=$$(grep -a -b -m 1 '^\$$dumpoff' $@ | cut -d: -f1); \
+	test -n "$$end" || (echo "FAIL idle_power: the $* dump was never closed"; false) && truncate -s $$end $@
 
 check-idle-power: $(CHECKS)/power_idle.vcd $(CHECKS)/power_workload.vcd
-	@$(call check,idle_power,$(CHECKS)/idle_power.log,FINAL_DEF=$(FINAL_DEF) SDC_FUNC=constraints/func.sdc SPEF=$(SPEF) \
+	@$(call check,idle_power,$(CHECKS)/idle_power.log,FINAL_DEF=$(FINAL_DEF) SDC_FUNC=constraints/func.sdc SPEF=$(POWER_SPEF) \
 		VCD_IDLE=$(CHECKS)/power_idle.vcd VCD_WORKLOAD=$(CHECKS)/power_workload.vcd \
 		LOG_IDLE=$(CHECKS)/power_idle.log LOG_WORKLOAD=$(CHECKS)/power_workload.log)
 
@@ -131,5 +132,7 @@ check-scripts-fail: $(CELL_MODELS)/cells.f
 	@$(call expect_failure,gated_flops,behind a clock gate,$(call bad_check,gated_flops,DESIGN=$(BAD)/slvt_ungated.v))
 	@$(call expect_failure,banned_cells,instances of banned cells,$(call bad_check,banned_cells,DESIGN=$(BAD)/slvt_ungated.v))
 	@$(call expect_failure,idle_power,VCD_IDLE: no file,$(call bad_check,idle_power,FINAL_DEF=$(BAD)/floorplan_bad.def SDC_FUNC=constraints/func.sdc VCD_IDLE=$(BAD)/missing.vcd VCD_WORKLOAD=$(BAD)/missing.vcd))
+	@mkdir -p $(CHECKS)/bad && printf 'POWER DUMP FAIL: gate enables sort 1 engine 0 (1200.000 ns)\nPOWER DUMP FAIL: 1 problems\nBENCH PASS\n' > $(CHECKS)/bad/power_idle.log
+	@$(call expect_failure,idle_power_gates,gate enables sort 1,$(call bad_check,idle_power,FINAL_DEF=$(BAD)/floorplan_bad.def VCD_IDLE=$(BAD)/floorplan_bad.def VCD_WORKLOAD=$(BAD)/floorplan_bad.def LOG_IDLE=$(CHECKS)/bad/power_idle.log LOG_WORKLOAD=$(CHECKS)/bad/power_idle.log))
 	@$(call expect_failure,scan_shift,SCAN FAIL: chain 5,$(call simulate,/dev/stdout,scan_shift_tb,$(BAD)/scan_shift_bad.v -f $(CELL_MODELS)/cells.f tests/scan_shift_tb.sv $$(cat $(BAD)/scan_shift_bad.args)))
 	@$(call expect_failure,reset,csr_bvalid is x,$(call simulate,/dev/stdout,reset_x_tb,$(BAD)/reset_x_bad.sv tests/reset_x_tb.sv))
