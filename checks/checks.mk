@@ -9,23 +9,30 @@ FINAL_NETLIST := $(CHECKS)/$(TOP)_final.v
 SPEF ?=
 BANNED_DESIGN ?= $(FINAL_DEF)
 SCAN_DEF ?= $(FINAL_DEF)
+BASE_DEF ?=
 
 # $(call check,SCRIPT,LOG,SETTINGS): an openroad check, its figures and verdict printed
 check = mkdir -p $(CHECKS) && \
 	PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(TOP) $(3) openroad -no_splash -threads 4 -exit checks/$(1).tcl > $(2) 2>&1; \
 	status=$$?; grep -E '^(FIGURE|PASS|FAIL|problem|note|error|chain|banned)' $(2); exit $$status
 
-.PHONY: checks check-floorplan check-floorplan-final check-clock-tree check-clock-tree-func check-clock-tree-shift \
+.PHONY: checks checks-eco check-floorplan check-floorplan-final check-clock-tree check-clock-tree-func check-clock-tree-shift \
 	check-vt-share check-gated-flops check-banned-cells check-idle-power check-scan-shift check-reset check-scripts-fail
 
 checks: check-floorplan-final check-clock-tree check-vt-share check-gated-flops check-banned-cells \
 	check-idle-power check-scan-shift check-reset
 
+# the same checks on the ECO's layout, with its own parasitics, its macros compared with the base's
+ECO_DEF := build/eco/$(TOP).def
+checks-eco: $(ECO_DEF)
+	$(MAKE) -k checks FINAL_DEF=$(ECO_DEF) SCAN_DEF=$(ECO_DEF) BANNED_DESIGN=$(ECO_DEF) \
+		SPEF=build/eco/$(TOP).spef BASE_DEF=$(FINAL)/$(TOP).def CHECKS=build/checks_eco
+
 check-floorplan: $(PLACED_DEF) $(SYNTH)/$(TOP).v
 	@$(call check,floorplan,$(CHECKS)/floorplan.log,PLACED_DEF=$(PLACED_DEF) SYNTH_NETLIST=$(SYNTH)/$(TOP).v FLOW_DIR=flow)
 
 check-floorplan-final: $(FINAL_DEF) $(SYNTH)/$(TOP).v
-	@$(call check,floorplan,$(CHECKS)/floorplan_final.log,PLACED_DEF=$(FINAL_DEF) ROUTED_DEF=$(FINAL_DEF) SYNTH_NETLIST=$(SYNTH)/$(TOP).v FLOW_DIR=flow)
+	@$(call check,floorplan,$(CHECKS)/floorplan_final.log,PLACED_DEF=$(FINAL_DEF) ROUTED_DEF=$(FINAL_DEF) SYNTH_NETLIST=$(SYNTH)/$(TOP).v FLOW_DIR=flow BASE_DEF=$(BASE_DEF))
 
 check-clock-tree: check-clock-tree-func check-clock-tree-shift
 
@@ -125,6 +132,7 @@ bad_check = PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(TOP) $(2) openroad -no_splash -th
 check-scripts-fail: $(CELL_MODELS)/cells.f
 	@$(call expect_failure,floorplan,die aspect,$(call bad_check,floorplan,PLACED_DEF=$(BAD)/floorplan_bad.def SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow))
 	@$(call expect_failure,floorplan_missing,no file,$(call bad_check,floorplan,PLACED_DEF=$(BAD)/missing.def SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow))
+	@$(call expect_failure,floorplan_base,the base at,$(call bad_check,floorplan,PLACED_DEF=$(BAD)/floorplan_bad.def SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow BASE_DEF=$(BAD)/floorplan_base.def))
 	@$(call expect_failure,scan_balance,over the mean,$(call bad_check,floorplan,PLACED_DEF=$(BAD)/scan_balance_bad.v SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow CHECK_PARTS=scan))
 	@$(call expect_failure,clock_tree,no routed wires,$(call bad_check,clock_tree,ROUTED_DEF=$(BAD)/floorplan_bad.def CHECK_MODE=func SDC=constraints/func.sdc))
 	@$(call expect_failure,clock_tree_skew,clk in func at SS: skew,$(call bad_check,clock_tree,ROUTED_DEF=$(BAD)/clock_tree_bad.def SPEF=$(BAD)/clock_tree_bad.spef CHECK_MODE=func SDC=$(BAD)/clock_tree_bad.sdc))

@@ -508,6 +508,49 @@ proc check_signal_wires {path} {
     }
 }
 
+# macro places and orientations read from another layout's DEF text
+proc def_macros {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    set places [dict create]
+    foreach {match name master x y orient} [regexp -all -inline \
+            {\n\s*-\s+(\S+)\s+(fakeram\S*)\s[^;]*?\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} $text] {
+        set orient [string map {FN MY FS MX FW MYR90 FE MXR90 N R0 S R180 W R90 E R270} $orient]
+        dict set places [string map {\\ {}} $name] [list $master $x $y $orient]
+    }
+    if {[dict size $places] == 0} {
+        error "[file tail $path] places no macro"
+    }
+    return $places
+}
+
+proc check_against_base {block base_def} {
+    set base [def_macros $base_def]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![is_macro $inst]} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        lassign [$inst getLocation] x y
+        set place [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+        if {![dict exists $base $name]} {
+            problem "$name is not in the base layout"
+            incr moved
+        } elseif {[dict get $base $name] ne $place} {
+            problem "$name lies at $place, the base at [dict get $base $name]"
+            incr moved
+        }
+        dict unset base $name
+    }
+    foreach name [dict keys $base] {
+        problem "$name of the base layout is missing"
+        incr moved
+    }
+    figure macros_moved_from_base $moved
+}
+
 run_check {
     set def [input_file PLACED_DEF]
     set netlist [input_file SYNTH_NETLIST]
@@ -530,6 +573,9 @@ run_check {
         check_signal_wires $def
         if {[info exists ::env(ROUTED_DEF)] && $::env(ROUTED_DEF) ne ""} {
             check_signal_wires [input_file ROUTED_DEF]
+        }
+        if {[info exists ::env(BASE_DEF)] && $::env(BASE_DEF) ne ""} {
+            check_against_base $block [input_file BASE_DEF]
         }
     }
 }
