@@ -1,0 +1,22 @@
+name,figure,value
+gather_engine,bench_cycles,23772
+gather_engine,bench_idle_end_ns,3209
+gather_engine,bench_idle_start_ns,389
+gather_engine,bench_read_tags,48
+gather_engine,bench_rows_per_kcycle,242
+gather_engine,bench_steady_end_ns,18251
+gather_engine,bench_steady_start_ns,6369
+gather_engine,cell_area_um2,13172.4
+gather_engine,core_area_um2,58772.7
+gather_engine,die_area_um2,60915.6
+gather_engine,excepted_endpoints,16
+gather_engine,exceptions,6
+gather_engine,hold_slack_ns,0.008037
+gather_engine,max_delays_ns,0.937
+gather_engine,period_ns,0.937
+gather_engine,power_mw,105.44
+gather_engine,rows_per_kcycle_at_64_tags,322.667
+gather_engine,setup_slack_ns,0.048017
+gather_engine,synth_cells,62044
+gather_engine,timed_endpoints,85496
+gather_engine,wire_length_um,881273
