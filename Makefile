@@ -147,11 +147,15 @@ doc/layout.png: $(FINAL)/$(TOP).png
 ci:
 	THREADS=8 scripts/ci.sh
 
-# every level from the committed files to GDS, the whole sign-off run, then the project's own checks
+# both levels from the committed files to GDS: the base, then the late kit update's ECO on a
+# copy of it, each with its whole sign-off run, figures recorded, and the project's own checks
 signoff: gds
 	status=0; \
-	signoff run signoff/gather_engine.toml -j $(THREADS) --out build/signoff/gather_engine || status=1; \
+	signoff run signoff/gather_engine.toml -j $(THREADS) --record --out build/signoff/gather_engine || status=1; \
 	$(MAKE) -k checks THREADS=$(THREADS) || status=1; \
+	$(MAKE) eco handoff THREADS=$(THREADS) || status=1; \
+	signoff run signoff/gather_engine_eco.toml -j $(THREADS) --record --out build/signoff/gather_engine_eco || status=1; \
+	$(MAKE) -k checks-eco THREADS=$(THREADS) || status=1; \
 	exit $$status
 
 clean:
