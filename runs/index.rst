@@ -4,7 +4,9 @@ Runs
 Each row is one run of the layout flow on the full design at 0.937 ns.
 Slacks are at SS for setup and at FF for hold, in ps. Area is the
 standard-cell and macro area in um2. A run with a record of its own is named
-in the last column.
+in the last column. Run 5 rebuilt from an empty build folder at commit b46ea06 matched
+its DEF line for line, and is the base of the ECO. Run 6 is timed with the kit update's
+extraction rules (wire capacitance raised by 12% on M1 to M4 and 6% on M5 to M7).
 
 .. list-table::
    :header-rows: 1
@@ -78,4 +80,14 @@ in the last column.
      - 0
      - 0
      - n/a
-     - ``r04_signoff.rst``
+     - ``r04_signoff.rst``, ``r06_base_closure.rst``
+   * - 6 (ECO of run 5)
+     - 52c1148, ECO at d245e0d
+     - ECO, extracted with the kit update's rules
+     - +29.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - n/a
+     - ``r07_eco.rst``
