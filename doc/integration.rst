@@ -10,9 +10,11 @@ ports and registers are specified in *Interface*, and its floorplan,
 clocking and port budgets in *Implementation plan*.
 
 Figures name the run that made them. Layout run 5 is the base layout of the
-run table, ``full3`` is the whole sign-off run on layout run 4, and
-``check6`` is the set of sign-off checks repeated on run 5 after its power
-grid change. The hand-off views are built from the ECO's database. Figures
+run table, and run 6 is the ECO of the late kit update on it. ``base`` is
+the whole sign-off run on run 5 (*Runs*, base closure), ``eco`` the whole
+sign-off run of the ECO configuration with the kit update's extraction
+rules, ``full3`` the earlier whole run on layout run 4, and ``check6`` the
+sign-off checks repeated on run 5 after its power grid change. The hand-off views are built from the ECO's database. Figures
 that rest on the SRAMs' typical-only timing and power views are estimates.
 
 Clocks
@@ -24,15 +26,18 @@ Clocks
    * - Clock
      - Pin
      - Period
-     - Mean insertion at SS (``full3``)
+     - Mean insertion at SS (``base``)
+     - Mean insertion at SS (``eco``)
    * - ``clk``
      - north edge, M5
      - 937 ps
-     - 320.9 ps
+     - 318.4 ps
+     - 323.0 ps
    * - ``ctrl_clk``
      - west edge, M4
      - 1,874 ps
-     - 320.1 ps
+     - 319.2 ps
+     - 321.0 ps
 
 Both clocks come from one PLL, and every rising edge of ``ctrl_clk`` must
 coincide with every other rising edge of ``clk`` at the block's pins
@@ -199,8 +204,7 @@ the synchronizer stages. Chain ``k`` runs from ``scan_in[k]`` to
 inverted output to the next, so a chain of odd length returns the complement
 of what was shifted in. The lengths below are the chain trace of the
 floorplan check on run 5. The scan shift simulation passed a pattern through
-every chain of run 4, whose chains have the same lengths, and has not been
-repeated on run 5.
+every chain of run 5 and of the ECO layout.
 
 .. list-table::
    :header-rows: 1
@@ -258,6 +262,10 @@ the drop below no longer holds.
      - 1.84%
      - 2.34% (14.8 mV)
      - 2.5%
+   * - ``eco`` (run 6, the kit update's RC)
+     - 1.86%
+     - 2.35% (14.8 mV)
+     - 2.5%
 
 The drop is taken with ideal supplies at the bump points and rests on the
 SRAM power figures, so it is an estimate. The drop of the chip's own
@@ -300,7 +308,8 @@ workload at SS in the functional mode. These figures are estimates.
      - 40.2 in all
 
 Of each workload figure, 0.13 mW is leakage. The block's total on the
-workload is 105.4 mW (``full3``). The standard cells take 18.1 mW of it
+workload is 105.4 mW (``full3`` and ``base``) and 105.8 mW on the ECO
+(``eco``). The standard cells take 18.1 mW of it
 (clock 8.0, sequential 4.9, combinational 5.2, leakage included). The
 macros are counted at 87.2 mW, the stated 47.0 mW added to the 40.2 mW of
 their Liberty power.
@@ -380,4 +389,7 @@ Known limits
   across the block and reaches its supplies only from above M9.
 - On run 5 the block's IR drop leaves 0.16% of the rail's 2.5% for the
   chip's own network.
-- Idle power against full load is not measured on the final netlist.
+- Idle standard-cell power is 9.34% of the workload's on run 5 (own
+  check, SS). More than half of it is the ``rd_rdata`` input buffers
+  following the fabric's R data while ``rd_rvalid`` is low, so a fabric that
+  holds R data steady between beats lowers it.
