@@ -123,8 +123,8 @@ sources.VSS = [["M9", 4.160, 8.000], ["M9", 4.160, 42.000], ["M9", 4.160, 50.000
 # the hand-off views of the ECO build, committed for the chip's integration
 [[rebuilt]]
 committed = "views/gather_engine.lef"
-built = "build/handoff/gather_engine.lef"
+built = "build/handoff/views/gather_engine.lef"
 
 [[rebuilt]]
 committed = "views/gather_engine_*.lib"
-built = "build/handoff/gather_engine_*.lib"
+built = "build/handoff/views/gather_engine_*.lib"
