@@ -42,7 +42,7 @@ include tools/tools.mk
 include $(sort $(wildcard mk/*.mk))
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route gds shift-timing feed-points equivalence equivalence-placed ci signoff clean FORCE
+.PHONY: all synth floorplan place cts route gds shift-timing feed-points equivalence equivalence-placed ci signoff release clean FORCE
 all: gds
 synth: $(SYNTH)/$(TOP).v
 floorplan: $(LAYOUT)/1_floorplan.odb
@@ -156,6 +156,13 @@ signoff: gds
 	$(MAKE) eco handoff THREADS=$(THREADS) || status=1; \
 	signoff run signoff/gather_engine_eco.toml -j $(THREADS) --record --out build/signoff/gather_engine_eco || status=1; \
 	$(MAKE) -k checks-eco THREADS=$(THREADS) || status=1; \
+	exit $$status
+
+# the release runs of both configurations, once make signoff has passed
+release:
+	status=0; \
+	signoff run signoff/gather_engine.toml -j $(THREADS) --release --out build/signoff/gather_engine_release || status=1; \
+	signoff run signoff/gather_engine_eco.toml -j $(THREADS) --release --out build/signoff/gather_engine_eco_release || status=1; \
 	exit $$status
 
 clean:
