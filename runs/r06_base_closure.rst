@@ -128,6 +128,45 @@ relies on a sort buffer holding its read data, ``rd_arid`` while
 batches waiting at the output, and core resets at many cycles while a row is
 held at the offset fetcher's output (two mutants).
 
+Four bench tests were then added for that draw. Every run now checks that
+the read port's outputs hold their reset values from a core reset until the
+first read, run ``directed`` sends rows on both sides of odd multiples of
+2^18, run ``backpressure`` holds two finished batches at a stalled output
+while the data beats of a third wait, and run ``reset_core`` resets the core
+at eight spread times while a stalled output holds rows inside the engine,
+checking the traffic after each reset against the model. The eleven runs
+together take under 3 s, and coverage stays at 100% of lines and branches.
+The counts below come from the sign-off command's mutants check, run with
+``--seed 2`` and with the default seed on the bench of commit d6db4ec.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant draw
+     - Before the tests
+     - After the tests
+   * - Seed 2, all modules
+     - 26 of 30 (86.7%)
+     - 29 of 30 (96.7%)
+   * - Seed 2, control logic
+     - 18 of 20 (90%)
+     - 18 of 20 (90%)
+   * - Default seed, all and control
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+The three new catches are mutants 10 (bit 18 of the merger's compare),
+15 (the reset value of ``rd_arid``) and 23 (bit 1 of the reorder buffer's
+count of finished batches). Three survive, and no test is known that
+reaches them. Mutant 14 makes the low sort buffer of pair 1 read in every
+cycle, but its read data is used only in the cycle after a read, and the
+simulation model returns unknown data in every other cycle without a
+failure. Mutants 93 and 98 remove the core reset from ``walk_arrive`` and
+``row_valid`` in the offset fetcher. Both registers clear within the two
+engine-clock edges that every core reset lasts, and the reset sweep does not
+catch them. This is a reading of the RTL, not a proof, and the sign-off
+command's equivalence analysis did not finish on these three.
+
 Scan
 ----
 
