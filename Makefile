@@ -1,9 +1,19 @@
 TOP := gather_engine
 THREADS ?= 8
-SYNTH := build/synth
-LAYOUT := build/layout
-FINAL := build/final
-STAMPS := build/stamps
+
+# The grade: 1067, the 1.067 GHz base (clk 0.937 ns), in build/; or 9600, the 1.2 GHz grade for
+# LPDDR5X-9600 (clk 0.833 ns), on the late kit update, in build/9600/. Its targets are those of the
+# base with -9600 appended (make gds-9600), or GRADE=9600 with the base's target.
+GRADE ?= 1067
+ifeq ($(GRADE),1067)
+GRADE_BUILD := build
+else
+GRADE_BUILD := build/$(GRADE)
+endif
+SYNTH := $(GRADE_BUILD)/synth
+LAYOUT := $(GRADE_BUILD)/layout
+FINAL := $(GRADE_BUILD)/final
+STAMPS := $(GRADE_BUILD)/stamps
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -26,7 +36,8 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 RTL := rtl/gather_pkg.sv $(filter-out rtl/gather_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/func.sdc
 
-export TOP THREADS PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS
+export TOP THREADS GRADE PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS
+export KIT_DIR = $(CURDIR)/build/kit
 export RTL_FILES = $(RTL)
 export SDC_FILE = $(CURDIR)/$(SDC)
 export FLOW_DIR = $(CURDIR)/flow
@@ -54,13 +65,20 @@ shift-timing: $(FINAL)/shift.log
 
 # A stage runs again when the content of its inputs changes, not their dates: each stamp holds
 # a hash of the stage's files and of the stamp before it, and is rewritten only when that differs.
-INPUTS_dont_use := scripts/dont_use.tcl $(SLOW_LIBS)
+# Every layout stage reads the grade's settings and, for a grade on the kit update, its files.
+GRADE_FLOW := flow/setup.tcl flow/grade_$(GRADE).tcl
+ifeq ($(GRADE),1067)
+GRADE_KIT :=
+else
+GRADE_KIT := build/kit/banned_cells.txt build/kit/layer_rc_update.tcl build/kit/rcx_update.rules
+endif
+INPUTS_dont_use := scripts/dont_use.tcl $(SLOW_LIBS) $(filter %banned_cells.txt,$(GRADE_KIT))
 INPUTS_synth := tools/synth.tcl $(RTL) $(SDC) $(STAMPS)/dont_use.sha
-INPUTS_floorplan := flow/setup.tcl flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl $(STAMPS)/synth.sha
-INPUTS_place := flow/setup.tcl flow/place.tcl flow/scan.tcl $(STAMPS)/floorplan.sha
-INPUTS_cts := flow/setup.tcl flow/cts.tcl $(STAMPS)/place.sha
-INPUTS_route := flow/setup.tcl flow/route.tcl $(STAMPS)/cts.sha
-INPUTS_final := flow/setup.tcl flow/finish.tcl $(STAMPS)/route.sha
+INPUTS_floorplan := $(GRADE_FLOW) $(GRADE_KIT) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl $(STAMPS)/synth.sha
+INPUTS_place := $(GRADE_FLOW) flow/place.tcl flow/scan.tcl $(STAMPS)/floorplan.sha
+INPUTS_cts := $(GRADE_FLOW) flow/cts.tcl $(STAMPS)/place.sha
+INPUTS_route := $(GRADE_FLOW) flow/route.tcl $(STAMPS)/cts.sha
+INPUTS_final := $(GRADE_FLOW) flow/finish.tcl $(STAMPS)/route.sha
 INPUTS_gds := scripts/def_to_gds.py $(STAMPS)/final.sha
 
 $(STAMPS)/%.sha: FORCE
@@ -68,6 +86,7 @@ $(STAMPS)/%.sha: FORCE
 	@sha256sum $(INPUTS_$*) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(STAMPS)/dont_use.sha: | $(GRADE_KIT)
 $(STAMPS)/synth.sha: | $(STAMPS)/dont_use.sha
 $(STAMPS)/floorplan.sha: | $(STAMPS)/synth.sha
 $(STAMPS)/place.sha: | $(STAMPS)/floorplan.sha
@@ -76,9 +95,16 @@ $(STAMPS)/route.sha: | $(STAMPS)/cts.sha
 $(STAMPS)/final.sha: | $(STAMPS)/route.sha
 $(STAMPS)/gds.sha: | $(STAMPS)/final.sha
 
-$(SYNTH)/dont_use.txt: $(STAMPS)/dont_use.sha
+# A grade on the kit update also keeps every cell that the update bans out of its first synthesis.
+$(SYNTH)/dont_use.txt: $(STAMPS)/dont_use.sha $(filter %banned_cells.txt,$(GRADE_KIT))
 	@mkdir -p $(@D)
 	tclsh scripts/dont_use.tcl $@ $(SLOW_LIBS)
+ifneq ($(GRADE_KIT),)
+	zcat -f $(SLOW_LIBS) | sed -n 's/^ *cell *( *"\{0,1\}\([A-Za-z0-9_]*\).*/\1/p' > $@.cells
+	awk 'FILENAME == ARGV[1] {known[$$1] = 1; next} FILENAME == ARGV[2] {listed[$$1] = 1; next} \
+		known[$$1] && !listed[$$1] {print $$1 " # banned by the kit update"}' $@.cells $@ build/kit/banned_cells.txt > $@.kit
+	cat $@.kit >> $@ && rm $@.kit $@.cells
+endif
 
 # synthesis, with cell counts by unit and a count of the banned cell classes, which must be 0
 $(SYNTH)/$(TOP).v: $(STAMPS)/synth.sha $(SYNTH)/dont_use.txt
@@ -130,18 +156,22 @@ $(LAYOUT)/2_place.def $(LAYOUT)/2_place.v: $(LAYOUT)/2_place.odb
 $(FINAL)/$(TOP).def: $(FINAL)/$(TOP).odb
 
 equivalence: $(SYNTH)/$(TOP).v
-	$(call write_equal_job,build/equivalence,$(SYNTH)/$(TOP).v)
-	$(call prove_equal,build/equivalence)
+	$(call write_equal_job,$(GRADE_BUILD)/equivalence,$(SYNTH)/$(TOP).v)
+	$(call prove_equal,$(GRADE_BUILD)/equivalence)
 
 # the placed netlist, chains stitched and buffers in, without the scan outputs
 equivalence-placed: $(LAYOUT)/2_place.v $(SYNTH)/$(TOP).v
-	$(call write_equal_job,build/equivalence_placed,$(LAYOUT)/2_place.v,$(placed_equal_keys))
-	tclsh scripts/remove_port.tcl scan_out build/equivalence_placed/net/netlist.v
-	$(call prove_equal,build/equivalence_placed,$(placed_reference_options))
+	$(call write_equal_job,$(GRADE_BUILD)/equivalence_placed,$(LAYOUT)/2_place.v,$(placed_equal_keys))
+	tclsh scripts/remove_port.tcl scan_out $(GRADE_BUILD)/equivalence_placed/net/netlist.v
+	$(call prove_equal,$(GRADE_BUILD)/equivalence_placed,$(placed_reference_options))
 
 # the README's picture, reduced from the final layout's
 doc/layout.png: $(FINAL)/$(TOP).png
 	convert $< -resize 50% -colors 64 $@
+
+# the 1.2 GHz grade's targets: make gds-9600 is make GRADE=9600 gds
+%-9600:
+	$(MAKE) GRADE=9600 $*
 
 # what CI runs on every landing
 ci:
@@ -166,4 +196,4 @@ release:
 	exit $$status
 
 clean:
-	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(STAMPS) build/equivalence build/equivalence_placed
+	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(STAMPS) $(GRADE_BUILD)/equivalence $(GRADE_BUILD)/equivalence_placed

@@ -1,8 +1,28 @@
 # times in ps, capacitance in fF
 
+# One text for both grades. Each grade's numbers, stated once: the clock periods, and for each
+# port group the share of the cycle that the block across the interface takes.
+#   1067: LPDDR5X-8533, fabric clock 1.067 GHz at 1:8
+#   9600: LPDDR5X-9600, fabric clock 1.2 GHz at 1:8, each port keeping the share of its cycle
+#         that the 1067 grade gives the other side
+# The grade comes from GRADE (the flow's environment, or a sign-off mode's vars), 1067 if unset.
+set grades {
+    1067 {clk 937 ctrl_clk 1874 rd 420 rid 330 out 375 csr 940}
+    9600 {clk 833 ctrl_clk 1666 rd 374 rid 294 out 334 csr 836}
+}
+set grade 1067
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    set grade $::env(GRADE)
+}
+if {![dict exists $grades $grade]} {
+    error "func.sdc: no grade '$grade'; the grades are [dict keys $grades]"
+}
+set numbers [dict get $grades $grade]
+set period [dict get $numbers clk]
+
 # clocks from one PLL, ctrl_clk rising on every other clk edge
-create_clock -name clk -period 937 [get_ports clk]
-create_clock -name ctrl_clk -period 1874 [get_ports ctrl_clk]
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name ctrl_clk -period [dict get $numbers ctrl_clk] [get_ports ctrl_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -42,7 +62,7 @@ set fabric_outputs [get_ports {rd_arvalid rd_araddr[*] rd_arid[*] rd_arlen[*] rd
 set fabric_lag 0.0
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set fabric_lag 30.0
-    set lag_file build/layout/fabric_lag.tcl
+    set lag_file [expr {$grade eq "1067" ? "build/layout" : "build/$grade/layout"}]/fabric_lag.tcl
     if {[info exists ::env(LAYOUT_DIR)]} {
         set lag_file $::env(LAYOUT_DIR)/fabric_lag.tcl
     }
@@ -50,38 +70,39 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
         source $lag_file
     }
 }
-set_input_delay {*}$core -max [expr {420 + $fabric_lag}] $fabric_inputs
+set_input_delay {*}$core -max [expr {[dict get $numbers rd] + $fabric_lag}] $fabric_inputs
 set_input_delay {*}$core -min 0 $fabric_inputs
-set_output_delay {*}$core -max 420 $fabric_outputs
+set_output_delay {*}$core -max [dict get $numbers rd] $fabric_outputs
 set_output_delay {*}$core -min [expr {-$fabric_lag}] $fabric_outputs
 
 # row IDs from the adjacent filter, west edge
 set row_inputs [get_ports {rid_tvalid rid_tdata[*] rid_tkeep[*] rid_tlast}]
-set_input_delay {*}$core -max 330 $row_inputs
+set_input_delay {*}$core -max [dict get $numbers rid] $row_inputs
 set_input_delay {*}$core -min 0 $row_inputs
-set_output_delay {*}$core -max 330 [get_ports rid_tready]
+set_output_delay {*}$core -max [dict get $numbers rid] [get_ports rid_tready]
 set_output_delay {*}$core -min 0 [get_ports rid_tready]
 
 # views and data, east edge
 set stream_outputs [get_ports {out_tvalid out_tdata[*] out_tkeep[*] out_tlast out_tdest}]
-set_input_delay {*}$core -max 375 [get_ports out_tready]
+set_input_delay {*}$core -max [dict get $numbers out] [get_ports out_tready]
 set_input_delay {*}$core -min 0 [get_ports out_tready]
-set_output_delay {*}$core -max 375 $stream_outputs
+set_output_delay {*}$core -max [dict get $numbers out] $stream_outputs
 set_output_delay {*}$core -min 0 $stream_outputs
 
 # AXI4-Lite on ctrl_clk, west edge
 set csr_inputs [get_ports {csr_awvalid csr_awaddr[*] csr_wvalid csr_wdata[*] csr_wstrb[*] csr_bready csr_arvalid csr_araddr[*] csr_rready}]
 set csr_outputs [get_ports {csr_awready csr_wready csr_bvalid csr_bresp[*] csr_arready csr_rvalid csr_rdata[*] csr_rresp[*] csr_irq}]
-set_input_delay {*}$control -max 940 $csr_inputs
+set_input_delay {*}$control -max [dict get $numbers csr] $csr_inputs
 set_input_delay {*}$control -min 0 $csr_inputs
-set_output_delay {*}$control -max 940 $csr_outputs
+set_output_delay {*}$control -max [dict get $numbers csr] $csr_outputs
 set_output_delay {*}$control -min 0 $csr_outputs
 
-# scan ports, at 40% of the period as in shift mode
+# scan ports, at 40% of the period as in shift mode, rounded up to the ps
+set scan_budget [expr {int(ceil(0.4 * $period))}]
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$core -max 375 $scan_inputs
+set_input_delay {*}$core -max $scan_budget $scan_inputs
 set_input_delay {*}$core -min 0 $scan_inputs
-set_output_delay {*}$core -max 375 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max $scan_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
 
 # scan_en is held low in the functional mode of sign-off only. The flow leaves it free so that
@@ -97,5 +118,5 @@ if {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]} {
 
 # The resets are asserted asynchronously and released through the two-stage synchronizers, so
 # their ports keep a bound of one core period to the synchronizer pins and no hold check.
-set_max_delay 937 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]

@@ -33,7 +33,7 @@ write_db $::env(FINAL_DIR)/gather_engine.odb
 write_def $::env(FINAL_DIR)/gather_engine.def
 
 # timing sees extracted wires only once they are read back, at each corner
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $grade_rcx_rules
 write_spef $::env(FINAL_DIR)/gather_engine.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $::env(FINAL_DIR)/gather_engine.spef

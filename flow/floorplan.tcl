@@ -38,6 +38,12 @@ set core_width [expr {max($core_width, $least_width, 1.4 * $least_height)}]
 set margin 2.16
 set sites [expr {int(ceil($core_width / 0.054))}]
 set rows [expr {int(ceil($core_width / 1.4 / 0.27))}]
+
+# a grade that must fit another's outline states its core in sites and rows
+if {[llength $grade_core]} {
+    set sites [dict get $grade_core sites]
+    set rows [dict get $grade_core rows]
+}
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $margin
 source $platform/openRoad/make_tracks.tcl
 

@@ -1,6 +1,13 @@
 set platform $::env(PLATFORM_DIR)
 set build $::env(LAYOUT_DIR)
 
+# the grade's flow settings (flow/grade_GRADE.tcl), 1067 if GRADE is unset
+set grade 1067
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    set grade $::env(GRADE)
+}
+source $::env(FLOW_DIR)/grade_$grade.tcl
+
 # technology, cells and macros
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
@@ -25,7 +32,7 @@ proc read_stage {name} {
 
 proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
-    source $::platform/setRC.tcl
+    source $::grade_layer_rc
 }
 
 proc write_stage {name} {

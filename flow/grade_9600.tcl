@@ -1,0 +1,21 @@
+# Flow settings of the 1.2 GHz grade (clk 0.833 ns), for LPDDR5X-9600.
+# Each grade's file sets the same variables; the constraints take the grade's numbers themselves.
+
+# The grade is built on the late kit update: the flow's estimates use the layer RC raised as
+# the update's extraction rules raise wire capacitance (12% on M1 to M4, 6% on M5 to M7), and the
+# final report extracts with those rules, so that placement, clock tree and routing see the wire
+# capacitance that sign-off times. Both files are derived by make kit-update.
+set grade_layer_rc $::env(KIT_DIR)/layer_rc_update.tcl
+set grade_rcx_rules $::env(KIT_DIR)/rcx_update.rules
+
+# die: the 1.067 GHz grade's, 291.114 x 209.25 um (a 2.16 um margin round a core of 5311 sites
+# by 759 rows), so that the grade drops into the same place on the chip with every pin where
+# that grade has it
+set grade_core {sites 5311 rows 759}
+
+# core grid: M5 straps at half the 1.067 GHz grade's pitch. Switching power rises with the
+# clock by 0.937 / 0.833 = 1.125, which would take the worst rail from 2.35% to about 2.64%
+# against 2.5%; the worst drops lie in the cell rails between straps, at the north edge's
+# port cells and flops, so halving the rail runs to the nearest strap is the lever.
+set grade_m5_pitch 5.4
+set grade_m5_width 0.12
