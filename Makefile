@@ -177,23 +177,54 @@ doc/layout.png: $(FINAL)/$(TOP).png
 ci:
 	THREADS=8 scripts/ci.sh
 
-# both levels from the committed files to GDS: the base, then the late kit update's ECO on a
-# copy of it, each with its whole sign-off run, figures recorded, and the project's own checks
-signoff: gds
+# All three levels from the committed files: the 1.067 GHz base, the late kit update's ECO on a
+# copy of it, and the 1.2 GHz grade. Each is built, signed off with its figures recorded and
+# checked by the project's own checks, and the levels run side by side once the kit update's
+# files exist. SIGNOFF_JOBS sets each sign-off run's parallel jobs.
+SIGNOFF_JOBS ?= 5
+LEVELS := level-base level-eco level-9600
+.PHONY: $(LEVELS)
+
+signoff:
+	@start=$$(date +%s); \
+	$(MAKE) kit-update && $(MAKE) -k -j 3 $(LEVELS); status=$$?; \
+	echo "make signoff: all levels in $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
+
+level-base: gds
 	status=0; \
-	signoff run signoff/gather_engine.toml -j $(THREADS) --record --out build/signoff/gather_engine || status=1; \
-	$(MAKE) -k checks THREADS=$(THREADS) || status=1; \
-	$(MAKE) eco handoff THREADS=$(THREADS) || status=1; \
-	signoff run signoff/gather_engine_eco.toml -j $(THREADS) --record --out build/signoff/gather_engine_eco || status=1; \
-	$(MAKE) -k checks-eco THREADS=$(THREADS) || status=1; \
+	signoff run signoff/gather_engine.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/gather_engine || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-# the release runs of both configurations, once make signoff has passed
-release:
+level-eco: gds
 	status=0; \
-	signoff run signoff/gather_engine.toml -j $(THREADS) --release --out build/signoff/gather_engine_release || status=1; \
-	signoff run signoff/gather_engine_eco.toml -j $(THREADS) --release --out build/signoff/gather_engine_eco_release || status=1; \
+	$(MAKE) eco handoff || exit 1; \
+	signoff run signoff/gather_engine_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/gather_engine_eco || status=1; \
+	$(MAKE) -k checks-eco || status=1; \
 	exit $$status
+
+level-9600:
+	status=0; \
+	$(MAKE) GRADE=9600 gds handoff || exit 1; \
+	signoff run signoff/gather_engine_9600.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/gather_engine_9600 || status=1; \
+	$(MAKE) -k GRADE=9600 checks || status=1; \
+	exit $$status
+
+# the release runs of the three configurations, side by side, once make signoff has passed
+RELEASES := release-base release-eco release-9600
+.PHONY: $(RELEASES)
+
+release:
+	$(MAKE) -k -j 3 $(RELEASES)
+
+release-base:
+	signoff run signoff/gather_engine.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/gather_engine_release
+
+release-eco:
+	signoff run signoff/gather_engine_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/gather_engine_eco_release
+
+release-9600:
+	signoff run signoff/gather_engine_9600.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/gather_engine_9600_release
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(STAMPS) $(GRADE_BUILD)/equivalence $(GRADE_BUILD)/equivalence_placed
