@@ -5,6 +5,7 @@ The plan was reviewed by readers who had only the requirements and the plan.
 Each finding below is a case that fails on the plan as first written, with
 the change that the plan took and the test or run that covers it. Findings
 R1 to R11 come from the first review of the plan, C1 to C4 from a second one.
+The findings on the 1.2 GHz grade are listed in section The 1.2 GHz grade.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +134,62 @@ R1 to R11 come from the first review of the plan, C1 to C4 from a second one.
      - An empty batch returns exactly one view beat with TKEEP 0 and
        TLAST 1.
      - Directed bench case in run ``directed``; reference model.
+
+The 1.2 GHz grade
+-----------------
+
+Findings G1 to G4 are those on the plan of the 1.2 GHz grade
+(*Implementation plan*, section The 1.2 GHz grade). Each case takes the
+base or ECO layout of the 1.067 GHz grade to the shorter period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Switching power rises with the clock by 0.937/0.833 = 1.125, and the
+       SRAM figures for IR become 52.9 mW, so the ECO layout's 105.8 mW
+       becomes about 118.7 mW and its worst rail about 2.64% against 2.5%.
+       The 1.067 GHz grade's grid holds the limit only up to about
+       112.5 mW.
+     - high
+     - The grade's M5 straps run at a pitch of 5.4 um instead of 10.8 um,
+       as a setting of the grade, so that the 1.067 GHz grade still
+       rebuilds line for line. The grid stays within the outline, the bump
+       feed points and the layer rule, and aims at about 2.3%.
+     - Sign-off IR drop (``ir``) of the grade's configuration, at the north
+       edge's port cells and the view bank's east SRAM in particular.
+   * - G2
+     - Idle and workload standard-cell power become about 2.10 and
+       22.72 mW, so the 14% limit leaves about 1.25 mW for the leakage that
+       faster cells add. At 45 to 90 nW a cell from RVT to SLVT, the limit
+       is reached at 14,000 to 28,000 swapped cells, while the 28% share
+       allows about 21,900.
+     - medium
+     - LVT before SLVT, with the added leakage budgeted against 1.25 mW and
+       the leakage and Vt mix recorded with each run.
+     - Own idle-power check and SLVT share check on the grade's final
+       layout.
+   * - G3
+     - The base layout's worst FF hold path (+8.0 ps,
+       ``u_sorter.ahead[1][33]`` to ``u_offset.quad_rows[1][97]/SI``) is a
+       bare wire between two RVT scan flops. An LVT launching flop leaves
+       about +1.5 ps, and LVT at both ends about -0.6 ps.
+     - high
+     - Hold is timed at FF after each Vt step, and hold repair of the shift
+       paths is a normal step of the grade's flow.
+     - Sign-off hold at FF, with the worst hold paths in the grade's run
+       record.
+   * - G4
+     - The own idle-power check ran the bench without ``+period_ns``, so
+       its activity had a 0.937 ns clock against constraints of 0.833 ns,
+       and the check would stop on the period warning.
+     - medium
+     - Every simulation of the bench in the project's checks takes the
+       grade's period from make.
+     - Own idle-power check on the grade's final layout.

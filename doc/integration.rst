@@ -7,7 +7,10 @@ run 5) and the engine's 14 SRAM macros, runs on ``clk`` at 1.067 GHz and on
 ``ctrl_clk`` at half that rate, and occupies every metal layer from M1 to M9
 over its whole area. Its function,
 ports and registers are specified in *Interface*, and its floorplan,
-clocking and port budgets in *Implementation plan*.
+clocking and port budgets in *Implementation plan*. A second grade of the
+same RTL, ``gather_engine_9600``, runs ``clk`` at 1.2 GHz for LPDDR5X-9600
+in the same outline with the same pins. These notes describe the 1.067 GHz
+grade, and section The 1.2 GHz grade gives what differs.
 
 Figures name the run that made them. Layout run 5 is the base layout of the
 run table, and run 6 is the ECO of the late kit update on it. ``base`` is
@@ -372,11 +375,101 @@ included. Each port delay refers to a register clock pin of the netlist, so
 they are read together with ``gather_engine.v`` and a parasitic file. They
 need none of the project's scripts.
 
+The 1.2 GHz grade
+-----------------
+
+``gather_engine_9600`` is the same RTL built for the fabric clock of
+LPDDR5X-9600, with its own synthesis and layout on the kit as the late kit
+update left it. It has no ECO. The outline, the pins with their edges and
+layers, the supply pins, the bump feed points, the resets, the registers and
+the programming sequence are those of the 1.067 GHz grade. ``ID`` and
+``CAPABILITY`` read the same in both grades, so software cannot tell them
+apart by their registers.
+
+Clocks and ports
+~~~~~~~~~~~~~~~~
+
+``clk`` has a period of 833 ps and ``ctrl_clk`` of 1,666 ps, still from one
+PLL with every ``ctrl_clk`` edge on every other ``clk`` edge. Scan shift
+stays at 10 ns. The fabric's side of the read port keeps its insertion delay
+of 350 ps, and the constraints add the lag of the grade's tree to the
+``rd_`` ports as in the 1.067 GHz grade.
+
+.. figure pending: mean insertion of clk and ctrl_clk at SS, and the fabric lag at the rd_ port registers, on the grade's final layout
+
+Each port keeps the share of its cycle that the 1.067 GHz grade gives the
+block across the interface (*Implementation plan*, section Port budgets of
+the grade). The written constraints read as follows (ps), where ``lag`` is
+350 ps less the mean insertion at the ``rd_`` port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``rd_``
+     - ``clk``
+     - 374 + ``lag`` and 0
+     - 374 and -``lag``
+   * - ``rid_``
+     - ``clk``
+     - 294 and 0
+     - 294 and 0
+   * - ``out_``
+     - ``clk``
+     - 334 and 0
+     - 334 and 0
+   * - ``csr_``
+     - ``ctrl_clk``
+     - 836 and 0
+     - 836 and 0
+   * - ``scan_in``, ``scan_out``
+     - ``clk``
+     - 334 and 0
+     - 334 and 0
+
+Each reset pin is constrained to reach its synchronizer within 833 ps. The minimum reset
+length stays eight cycles of each clock, 6.7 ns for ``rst_n`` and 13.3 ns
+for ``ctrl_rst_n``. The grade's 24 scan chains are stitched on its netlist,
+so their lengths come from the chain trace of its layout.
+
+Supplies and power
+~~~~~~~~~~~~~~~~~~
+
+The M8 and M9 straps, and with them the supply pins and the bump feed
+points, are those of the 1.067 GHz grade. Inside the block the M5 straps run
+at a pitch of 5.4 um instead of 10.8 um, because the faster clock raises the
+drop. The chip must place its bumps as for the 1.067 GHz grade.
+
+For the IR analysis each fakeram_256x128 dissipates 3.94 mW and each
+fakeram7_64x256 3.38 mW, 52.9 mW for the 14 macros, which are the
+1.067 GHz figures scaled with the clock. Scaled from the ECO layout in the
+same way, the block is estimated at about 118.7 mW on the workload
+(*Implementation plan*, section IR budget). These are estimates, and the analysis takes
+ideal supplies at the bump points as in the 1.067 GHz grade.
+
+.. figure pending: IR drop of VDD and VSS on the grade's final layout, sign-off ir, with what it leaves of 2.5% for the chip's network
+
+.. figure pending: block, macro and standard-cell power on the workload at SS, and idle standard-cell power against the workload's, on the grade's final layout
+
+Views
+~~~~~
+
+``make handoff-9600`` builds the grade's views into ``build/9600/handoff``
+from its final database (``build/9600/final``), with the extraction rules of
+the late kit update, and ``make views-9600`` copies the abstract and the
+three timing models into ``views/9600/``. The files and their contents are
+those listed in section Views. The written constraints carry the grade's
+periods, port delays and fabric lag, and the timing models hold the grade's
+clock tree delay.
+
 Known limits
 ------------
 
-- The design is not signed off. The open items stand in the sign-off
-  configuration's pending list.
+- The 1.2 GHz grade is not signed off until a whole run of its sign-off
+  configuration passes.
 - The SRAMs have typical timing and power views only. Every figure and model
   arc through a macro rests on them and is an estimate, with the macros'
   delays derated by 10% in every mode.

@@ -2,9 +2,12 @@ Implementation plan
 ===================
 
 ``gather_engine`` is one string gather engine of the query accelerator,
-hardened flat in ASAP7 as a single level with 14 SRAM macros, at 1.067 GHz
-(0.937 ns). It takes a batch of up to 1,024 row IDs, sorts them so that reads
-of the offsets buffer coalesce, fetches each row's offset pair and string
+hardened flat in ASAP7 as a single level with 14 SRAM macros. It is built in
+two grades from the same RTL: at 1.067 GHz (0.937 ns) for LPDDR5X-8533, and
+at 1.2 GHz (0.833 ns) for LPDDR5X-9600. Figures in this plan are those of the
+1.067 GHz grade, except in section The 1.2 GHz grade. The engine takes a
+batch of up to 1,024 row IDs, sorts them so that reads of the offsets buffer
+coalesce, fetches each row's offset pair and string
 bytes over a 512-bit AXI4 read port, and returns one 16-byte Arrow string view
 per row in arrival order. Short strings (up to 12 bytes) are inlined in the
 view, and longer ones are packed into the batch's data buffer, which leaves on
@@ -266,8 +269,8 @@ fakeram_256x128 model ORs each write into the old word, so the project keeps
 its own models (``sim/``), in which read data is defined only in the cycle
 after a read. Both macros have a typical timing view only. Figures that rest
 on them are estimates, and the constraints derate them by 10%. For IR
-analysis each fakeram_256x128 dissipates 3.5 mW and each fakeram7_64x256
-3.0 mW, 47.0 mW in all.
+analysis at 1.067 GHz each fakeram_256x128 dissipates 3.5 mW and each
+fakeram7_64x256 3.0 mW, 47.0 mW in all.
 
 Floorplan
 ---------
@@ -275,7 +278,8 @@ Floorplan
 The macros cover 10 x 1,404.5 + 4 x 1,556.1 = 20,270 um2. With about
 7,000 um2 of standard cells at the first estimate, a starting utilization of
 52% needs a core of 52,440 um2, which at 1.4:1 is 271 x 193.5 um. The die is
-set from the synthesized area in the floorplan script by the same rule.
+set from the synthesized area in the floorplan script by the same rule. The
+1.2 GHz grade keeps the 1.067 GHz grade's die as it stands.
 
 .. list-table::
    :header-rows: 1
@@ -437,3 +441,246 @@ RTL change needs a reason from a report, a review or a failing test. The die
 is 291.11 x 209.25 um (60,915 um2, 1.39:1), sized by the floorplan script for
 52% starting utilization of the synthesized cells and the macros, and the
 outline belongs in the specification's limits from this point.
+
+The 1.2 GHz grade
+-----------------
+
+The accelerator is also offered with LPDDR5X-9600 memory, whose fabric clock
+at 1:8 is 1.2 GHz. The grade ``gather_engine_9600`` builds the same RTL for
+that clock: ``clk`` has a period of 0.833 ns and ``ctrl_clk`` of 1.666 ns
+(600 MHz), still synchronous at 1:2, and scan shift stays at 10 ns. It has
+its own synthesis and layout on the kit as the late kit update left it. The
+1.067 GHz grade, base and ECO, stays as released.
+
+Every other target stands as for the 1.067 GHz grade. Setup is timed at SS
+(0.63 V, 100 C) with 28 ps of uncertainty and 5% OCV, and hold at SS and FF
+with 8 ps. Skew stays within 80 ps and insertion delay within 350 ps at SS,
+at most 28% of instances are SLVT, and idle standard-cell power stays at
+most 14% of the workload's, with at least 95% of flops behind clock gates.
+The die is the 1.067 GHz grade's, 291.11 x 209.25 um, with every pin where
+that grade has it, so that either grade fits the same place on the chip.
+Signals use M1 to M7 and power M8 and M9, and the static IR drop stays within
+2.5% per rail. The flops are scanned in 24 balanced chains. The run select
+stays a single-cycle path from registers to the sort-buffer pins, an
+uncontended offset line reaches its byte-line request within 8 cycles, and
+the workload reaches 0.3 rows a cycle at 64 tags.
+
+Port budgets of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port keeps the share of its cycle that the 1.067 GHz grade gives the
+other side, because the blocks across each interface close at the same
+faster clock. The outside delays are therefore scaled by 833/937 and rounded
+up to the picosecond. The scan ports keep 40% of the period, as in the shift
+mode. Inside budgets are counted as in section Port budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside at 1.067 GHz (ps)
+     - Outside (ps)
+     - Inside (ps)
+   * - ``rd_``
+     - ``clk``
+     - 420 of 937
+     - 374 of 833
+     - 431
+   * - ``rid_``
+     - ``clk``
+     - 330 of 937
+     - 294 of 833
+     - 511
+   * - ``out_``
+     - ``clk``
+     - 375 of 937
+     - 334 of 833
+     - 471
+   * - ``csr_``
+     - ``ctrl_clk``
+     - 940 of 1,874
+     - 836 of 1,666
+     - 802
+   * - ``scan_``
+     - ``clk``
+     - 375 of 937
+     - 334 of 833
+     - 471
+
+The fabric lag (350 ps less the insertion delay of the grade's tree at
+the ``rd_`` port registers) is added to the ``rd_`` input delay and to the
+hold requirement of the ``rd_`` outputs, as in the 1.067 GHz grade. The
+constraint text is shared by both grades and holds each grade's periods and
+outside delays once, in a table selected by the grade. The port paths had the
+most room on the 1.067 GHz grade. The tightest of them, at ``rd_rready``,
+loses 58 ps of it, since the ``rd_`` inside budget falls from 489 to 431 ps.
+
+Kit basis
+~~~~~~~~~
+
+The grade is built on the kit as the late kit update left it. Every cell that
+the update bans (AOI and OAI cells of five or more inputs, and SLVT
+flip-flops, latches and clock gates) was already on the 1.067 GHz grade's
+don't-use list, so the grade has no banned instance from its first synthesis
+and needs no ECO. Every sign-off corner is extracted with the derived rules,
+in which wire capacitance is 12% higher on M1 to M4 and 6% higher on M5 to
+M7. The flow's layer RC is raised the same way, so that placement, clock
+tree and routing see the wire capacitance that sign-off times. Both are
+derived from the installed kit by ``make kit-update``.
+
+Timing budget
+~~~~~~~~~~~~~
+
+The period is 104 ps shorter. The ECO layout of the 1.067 GHz grade has
++41.8 ps of setup slack at SS with the new RC, so about 62 ps must be found.
+The base layout's worst paths, which lead on the ECO layout too, show where.
+Its ten worst paths lie within 60 ps of the limit and all of them are cell-dominated: the 30 logic levels from
+``u_offset.row`` to ``u_byte.head``, the loops of the sorting network and the
+merger, and the steer key to the sort-buffer address. The worst path's
+launching flop hangs 53 ps further down the tree than its capturing flop, and
+SLVT cells are 2.95% of instances against an allowance of 28%. Only these ten
+paths are on record, so the number of endpoints within 104 ps of the limit is
+known only from the grade's first placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - What it gives
+     - Cost
+   * - Synthesis at 0.833 ns
+     - Deep cones restructured and sized for the period
+     - Cells, area and leakage, and a netlist of the grade with its scan
+       chains and equivalence proof
+   * - Vt
+     - LVT, then SLVT, on the worst paths
+     - Leakage against the idle limit, and hold at FF (sections Leakage
+       budget and Hold)
+   * - Sizing
+     - Stage delay on paths with under 2 ps of wire a stage
+     - Area, leakage and load on the stage before
+   * - Placement
+     - Short wires under the raised layer RC, though little on
+       cell-dominated paths
+     - Congestion where the return bus fans out from the north edge
+   * - Clock tree
+     - ``u_offset.row`` on an earlier leaf takes back part of the 53 ps, of
+       which reconvergence pessimism removal returns 24.6 ps
+     - Skew (43.1 of 80 ps on the ECO layout), greatest insertion (341.5 of
+       350 ps), and hold on the paths that the earlier flops launch
+
+The grade closes by implementation first, in the order of the table, and
+each step is judged at placement and global route. The grades share the RTL,
+so an RTL change reaches both and is made only with a reason from a placed
+timing report of this grade. The candidates that the 1.067 GHz grade's
+paths show are a split of the head sum, the compactor's walk carry computed a
+cycle ahead, and a steer key replicated for each sort buffer, which keeps the
+run select in one cycle.
+
+IR budget
+~~~~~~~~~
+
+Switching power rises with the clock by 0.937/0.833 = 1.125. The SRAM
+figures for IR are scaled the same way, to 3.94 mW for each fakeram_256x128
+and 3.38 mW for each fakeram7_64x256. The estimate below scales the ECO
+layout's figures and keeps its grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO layout, 1.067 GHz
+     - 1.2 GHz, same grid (estimate)
+   * - SRAM figures for IR, 14 macros
+     - 47.0 mW
+     - 52.9 mW
+   * - Block on the workload
+     - 105.8 mW
+     - about 118.7 mW
+   * - Worst rail
+     - 2.35% (14.8 mV, ``VSS``)
+     - about 2.64% (16.6 mV)
+
+The present grid holds the 2.5% limit up to about 112.5 mW, so the grade's
+grid is strengthened. Its M5 straps run at a pitch of 5.4 um instead of
+10.8 um, which is a setting of the grade, so that the 1.067 GHz grade still
+rebuilds line for line. The M8 and M9 straps, and with them the supply pins
+and the bump feed points, are unchanged, and the grid stays within the
+outline and on its layers. The aim is about 2.3%. The core straps take
+about 6% of the M5 layer instead of 3%.
+
+On the ECO layout the worst drops lie at the north edge, in the ``rd_`` port
+cells and capture flops (about 12 mV on both rails), and at the east SRAM of
+the view bank (14.8 mV on ``VSS``). The denser straps shorten the run of each
+cell rail to a strap. The SRAMs take their supply through their macro
+grids, whose M5 straps have the 5.4 um pitch in both grades, so at the view
+bank the setting helps only by the cell current that it takes off the shared
+M8 and M9 straps. Whether the drop there falls within the limit is shown by
+the grade's IR analysis.
+
+Leakage budget
+~~~~~~~~~~~~~~
+
+Scaled by 1.125, the ECO layout's idle and workload standard-cell power
+become about 2.10 and 22.72 mW. Leakage added by faster cells counts in
+both, so it must stay below about 1.25 mW for the 14% limit. An RVT cell made
+SLVT adds about 45 to 90 nW at SS and 100 C, so the budget covers 14,000 to
+28,000 such cells, while a 28% share of the base layout's 78,063 instances
+would be about 21,900. The idle limit, not the share, caps the faster cells.
+LVT is used before SLVT, the added leakage is budgeted against the 1.25 mW,
+and every run of the grade records its leakage and Vt mix.
+
+Hold
+~~~~
+
+The worst FF hold path of the base layout, +8.0 ps from
+``u_sorter.ahead[1][33]`` to ``u_offset.quad_rows[1][97]/SI``, is a bare wire
+between two RVT scan flops. An LVT launching flop leaves about +1.5 ps of it,
+and LVT at both ends about -0.6 ps. Hold is therefore timed at FF after every
+Vt step. Hold repair of the shift paths is a normal step of the grade's flow,
+for which the constraints leave ``scan_en`` free during the flow. The run
+record lists the worst hold paths.
+
+Build
+~~~~~
+
+The make variable ``GRADE`` selects the grade and is exported to every tool.
+It is 1067 when unset. A target with ``-9600`` appended builds the 1.2 GHz
+grade, so ``make gds-9600`` is ``make GRADE=9600 gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.067 GHz grade
+     - 1.2 GHz grade
+   * - ``GRADE``
+     - 1067 (default)
+     - 9600
+   * - Build folder
+     - ``build/``
+     - ``build/9600/``
+   * - Flow settings (layer RC, extraction rules, die, M5 strap pitch)
+     - ``flow/grade_1067.tcl``
+     - ``flow/grade_9600.tcl``
+   * - Constraints
+     - ``constraints/func.sdc``
+     - ``constraints/func.sdc``
+   * - Design file of sign-off
+     - ``design.json``
+     - ``designs/gather_engine_9600.json``
+   * - Sign-off configuration and limits
+     - ``signoff/gather_engine.toml``, ``signoff/gather_engine_eco.toml``,
+       ``signoff/gather_engine.limits.toml``
+     - ``signoff/gather_engine_9600.toml``,
+       ``signoff/gather_engine_9600.limits.toml``
+   * - Hand-off views
+     - ``build/handoff``, ``views/``
+     - ``build/9600/handoff``, ``views/9600/``
+
+The grade's sign-off configuration sets ``GRADE`` and the grade's layout
+folder through the functional mode's variables, so that the constraints take
+the grade's numbers and the fabric lag of its layout. Its design file runs
+the same bench runs with clocks of 0.833 and 1.666 ns. Every simulation of
+the bench in the project's checks takes the grade's period from make.
