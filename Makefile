@@ -205,7 +205,7 @@ level-eco: gds
 
 level-9600:
 	status=0; \
-	$(MAKE) GRADE=9600 gds handoff || exit 1; \
+	$(MAKE) GRADE=9600 gds eco handoff || exit 1; \
 	signoff run signoff/gather_engine_9600.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/gather_engine_9600 || status=1; \
 	$(MAKE) -k GRADE=9600 checks || status=1; \
 	exit $$status

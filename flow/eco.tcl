@@ -246,6 +246,32 @@ foreach net [$block getNets] {
     $net setDoNotTouch 1
 }
 
+# Every signal input meets a buffer or an inverter before any logic. Timing repair may take out
+# a buffer that drove an input's only loads (a reset port's synchronizer flops, for one), and such
+# a port gets a BUFx2 at its pin again.
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$term getIoType] ne "INPUT"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} {
+        continue
+    }
+    set name [$term getName]
+    set stem [string map {[ _ ] {}} $name]
+    set box [[lindex [$term getBPins] 0] getBBox]
+    set buffer [insert_buffer -net $name -buffer_cell BUFx2_ASAP7_75t_R \
+        -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+        -buffer_name ${stem}_port_buffer -net_name ${stem}_port]
+    puts "eco: port $name meets logic directly, buffer [get_full_name $buffer]"
+}
+
 dict for {name inst} $sinks {
     $inst setDoNotTouch 0
 }

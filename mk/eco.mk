@@ -1,4 +1,6 @@
-ECO := build/eco
+# The ECO on a grade's routed database: the late kit update on the 1.067 GHz base's, the last
+# repairs on the 1.2 GHz grade's, which is built on the update from the start.
+ECO := $(GRADE_BUILD)/eco
 KIT := build/kit
 ECO_KIT := $(KIT)/banned_cells.txt $(KIT)/rcx_update.rules $(KIT)/layer_rc_update.tcl
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
@@ -6,7 +8,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 .PHONY: eco eco-new-rc check-eco-replaces check-eco-replaces-fails
 eco: $(ECO)/$(TOP).gds $(ECO)/$(TOP).png
 
-INPUTS_eco := flow/setup.tcl flow/eco.tcl $(SDC) $(ECO_PATCHES) $(ECO_KIT) $(FINAL)/$(TOP).odb
+INPUTS_eco := $(GRADE_FLOW) flow/eco.tcl $(SDC) $(ECO_PATCHES) $(ECO_KIT) $(FINAL)/$(TOP).odb
 INPUTS_eco_gds := scripts/def_to_gds.py $(STAMPS)/eco.sha
 
 $(STAMPS)/eco.sha: | $(ECO_KIT) $(FINAL)/$(TOP).odb

@@ -6,8 +6,8 @@ HANDOFF_ORIGIN ?= make handoff from the ECO database
 HANDOFF_VIEWS := views
 else
 HANDOFF := $(GRADE_BUILD)/handoff
-HANDOFF_DB ?= $(FINAL)/$(TOP).odb
-HANDOFF_ORIGIN ?= make handoff-$(GRADE) from the final database of grade $(GRADE)
+HANDOFF_DB ?= $(GRADE_BUILD)/eco/$(TOP).odb
+HANDOFF_ORIGIN ?= make handoff-$(GRADE) from the ECO database of grade $(GRADE)
 HANDOFF_VIEWS := views/$(GRADE)
 endif
 HANDOFF_GDS ?= $(HANDOFF_DB:.odb=.gds)

@@ -4,11 +4,12 @@ patience = 3
 
 related_clocks = [["clk", "ctrl_clk"]]
 
-# the 1.2 GHz grade's own build, from its own synthesis
+# the 1.2 GHz grade's own build, from its own synthesis, with the ECO stage's last repairs on its
+# routed database
 [files]
 synth = "build/9600/synth/gather_engine.v"
-def = "build/9600/final/gather_engine.def"
-gds = "build/9600/final/gather_engine.gds"
+def = "build/9600/eco/gather_engine.def"
+gds = "build/9600/eco/gather_engine.gds"
 
 # Every corner extracts with the kit update's rules, in which wire capacitance is 12% higher on M1
 # to M4 and 6% higher on M5 to M7, so timing, clocks, electrical and power all see the new RC.
