@@ -73,7 +73,7 @@ else
 GRADE_KIT := build/kit/banned_cells.txt build/kit/layer_rc_update.tcl build/kit/rcx_update.rules
 endif
 INPUTS_dont_use := scripts/dont_use.tcl $(SLOW_LIBS) $(filter %banned_cells.txt,$(GRADE_KIT))
-INPUTS_synth := tools/synth.tcl $(RTL) $(SDC) $(STAMPS)/dont_use.sha
+INPUTS_synth := tools/synth.tcl $(RTL) $(SDC) constraints/grades.tcl $(STAMPS)/dont_use.sha
 INPUTS_floorplan := $(GRADE_FLOW) $(GRADE_KIT) flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/pdn.tcl $(STAMPS)/synth.sha
 INPUTS_place := $(GRADE_FLOW) flow/place.tcl flow/scan.tcl $(STAMPS)/floorplan.sha
 INPUTS_cts := $(GRADE_FLOW) flow/cts.tcl $(STAMPS)/place.sha
@@ -143,7 +143,7 @@ $(FINAL)/$(TOP).gds: $(STAMPS)/gds.sha $(FINAL)/$(TOP).odb
 		openroad -no_splash -exit flow/picture.tcl > $*_png.log 2>&1
 
 # the shift mode on the final layout, in a session of its own
-$(FINAL)/shift.log: $(FINAL)/$(TOP).odb flow/shift_timing.tcl constraints/shift.sdc
+$(FINAL)/shift.log: $(FINAL)/$(TOP).odb flow/shift_timing.tcl constraints/shift.sdc constraints/grades.tcl
 	SDC_FILE=$(CURDIR)/constraints/shift.sdc $(call lay_out,$@,flow/shift_timing.tcl)
 	grep -E '^(worst slack|tns|shift:)' $@
 

@@ -58,6 +58,7 @@ set_output_delay {*}$control -max 4000 $control_outputs
 set_output_delay {*}$control -min 0 $control_outputs
 
 # The resets are asserted asynchronously and released through the two-stage synchronizers, so
-# their ports keep a bound of one core period to the synchronizer pins and no hold check.
-set_max_delay 937 -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
+# their ports keep a bound of one functional core period to the synchronizer pins and no hold check.
+source constraints/grades.tcl
+set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n ctrl_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ctrl_rst_n}]

@@ -8,7 +8,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 .PHONY: eco eco-new-rc check-eco-replaces check-eco-replaces-fails
 eco: $(ECO)/$(TOP).gds $(ECO)/$(TOP).png
 
-INPUTS_eco := $(GRADE_FLOW) flow/eco.tcl $(SDC) $(ECO_PATCHES) $(ECO_KIT) $(FINAL)/$(TOP).odb
+INPUTS_eco := $(GRADE_FLOW) flow/eco.tcl $(SDC) constraints/grades.tcl $(ECO_PATCHES) $(ECO_KIT) $(FINAL)/$(TOP).odb
 INPUTS_eco_gds := scripts/def_to_gds.py $(STAMPS)/eco.sha
 
 $(STAMPS)/eco.sha: | $(ECO_KIT) $(FINAL)/$(TOP).odb

@@ -44,7 +44,7 @@ $(HANDOFF)/$(TOP).gds: $(HANDOFF)/sources.sha $(HANDOFF_GDS)
 
 # The models leave out the board's driving cell, since a model writer can count it into every
 # arc from an input, clocks included, while the chip drives these pins with its own cells.
-$(HANDOFF)/views.sdc: $(SDC)
+$(HANDOFF)/views.sdc: $(SDC) constraints/grades.tcl
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell ' $< > $@
 	@test $$(grep -c '^set_driving_cell ' $<) -gt 0 || (echo "$<: no driving cell to leave out"; false)
@@ -69,10 +69,10 @@ define write_constraints
 	@! grep -n -E 'sdc\.tcl|at_mean_arrival|fabric_lag' $@ || (echo "$@ needs the project's scripts"; false)
 endef
 
-$(HANDOFF)/$(TOP).sdc: $(HANDOFF)/sources.sha $(HANDOFF)/$(TOP)_ss.spef $(SDC) flow/handoff_sdc.tcl
+$(HANDOFF)/$(TOP).sdc: $(HANDOFF)/sources.sha $(HANDOFF)/$(TOP)_ss.spef $(SDC) constraints/grades.tcl flow/handoff_sdc.tcl
 	$(call write_constraints,func,$(SDC))
 
-$(HANDOFF)/$(TOP)_shift.sdc: $(HANDOFF)/sources.sha $(HANDOFF)/$(TOP)_ss.spef constraints/shift.sdc flow/handoff_sdc.tcl
+$(HANDOFF)/$(TOP)_shift.sdc: $(HANDOFF)/sources.sha $(HANDOFF)/$(TOP)_ss.spef constraints/shift.sdc constraints/grades.tcl flow/handoff_sdc.tcl
 	$(call write_constraints,shift,constraints/shift.sdc)
 
 # The committed views name the make target as their origin in place of the writer's stamp line.
