@@ -13,9 +13,15 @@ set grade_rcx_rules $::env(KIT_DIR)/rcx_update.rules
 # that grade has it
 set grade_core {sites 5311 rows 759}
 
-# core grid: M5 straps at half the 1.067 GHz grade's pitch. Switching power rises with the
-# clock by 0.937 / 0.833 = 1.125, which would take the worst rail from 2.35% to about 2.64%
-# against 2.5%; the worst drops lie in the cell rails between straps, at the north edge's
-# port cells and flops, so halving the rail runs to the nearest strap is the lever.
+# Grid. Switching power rises with the clock by 0.937 / 0.833 = 1.125, which takes the worst rail
+# from 2.35% to 2.64% against 2.5%. The cell rails gain M5 straps at half the pitch, which took
+# the north edge's port cells and flops from 12.4 to 7.7 mV. The worst drop is at the SRAMs'
+# supply pins, the east view bank's above all (16.6 mV on VSS, 28 um from a VSS feed point), so
+# the SRAMs' own M5 straps also run at half the pitch, and M8 straps, which carry the current
+# across to the M9 feed points, are 2.0 um wide (the rules' most) at a 6.0 um pitch. The M9
+# straps, and with them the supply pins and the feed points, stay as they are.
 set grade_m5_pitch 5.4
 set grade_m5_width 0.12
+set grade_m8_width 2.0
+set grade_m8_pitch 6.0
+set grade_sram_m5_pitch 2.7
