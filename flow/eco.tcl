@@ -196,8 +196,33 @@ if {[sta::worst_slack -max] < $setup_margin} {
 if {[sta::worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -sequence sizeup,vt_swap,buffer -skip_pin_swap -skip_gate_cloning
 }
-if {[sta::worst_slack -min] < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin
+# Hold takes a delay buffer ahead of each pin that misses the margin on the extracted wires. The
+# router's hold repair re-estimates every net from placement and, on a layout whose worst end
+# missed by 2 ps, padded some 800 ends that met on the extracted wires.
+set hold_ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin]
+if {[llength $hold_ends] > 100} {
+    error "eco: [llength $hold_ends] ends miss the hold margin, too many for a delay buffer each"
+}
+set delay_cell BUFx2_ASAP7_75t_R
+foreach path $hold_ends {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set setup [get_property $pin slack_max]
+    if {$setup < 4 * $setup_margin} {
+        error [format "eco: %s misses hold by %.1f ps with only %.1f ps of setup" $name [get_property $path slack] $setup]
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] ok x y
+    set stem [string map {. _ / _ [ _ ] {} $ {}} $name]
+
+    # the sink keeps its size and place; only the net ahead of its pin changes
+    set sink [$iterm getInst]
+    $sink setDoNotTouch 0
+    set buffer [insert_buffer -load_pins $pin -buffer_cell $delay_cell \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name ${stem}_hold -net_name ${stem}_hold]
+    $sink setDoNotTouch 1
+    puts [format "eco: %s at %.1f ps of hold slack, %.1f ps of setup, delay buffer %s" \
+        $name [get_property $path slack] $setup [get_full_name $buffer]]
 }
 
 # The scan_en tree keeps its own buffers, since its nets are held. Where a load's slew there comes
