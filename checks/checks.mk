@@ -1,15 +1,34 @@
 include tools/checks_tools.mk
 
-CHECKS := build/checks
+CHECKS := $(GRADE_BUILD)/checks
 CELL_MODELS := $(CHECKS)/cells
 MACRO_MODELS := sim/fakeram_256x128.v sim/fakeram7_64x256.v
 PLACED_DEF := $(LAYOUT)/2_place.def
-FINAL_DEF := $(FINAL)/$(TOP).def
 FINAL_NETLIST := $(CHECKS)/$(TOP)_final.v
-SPEF ?=
 BANNED_DESIGN ?= $(FINAL_DEF)
 SCAN_DEF ?= $(FINAL_DEF)
+
+# A grade on the late kit update is checked with its own extraction, which the flow makes with
+# the update's rules, against the update's list of banned cells, and with its outline and pins
+# held to the base's.
+ifeq ($(GRADE),1067)
+FINAL_DEF := $(FINAL)/$(TOP).def
+SPEF ?=
+BANNED_LIST ?=
 BASE_DEF ?=
+DESIGN_FILE := design.json
+else
+FINAL_DEF := $(GRADE_BUILD)/eco/$(TOP).def
+SPEF ?= $(GRADE_BUILD)/eco/$(TOP).spef
+BANNED_LIST ?= build/kit/banned_cells.txt
+BASE_DEF ?= build/final/$(TOP).def
+DESIGN_FILE := designs/$(TOP)_$(GRADE).json
+endif
+
+# the bench's clk period, from the grade's design file
+BENCH_PERIOD_NS = $(shell python3 -c 'import json, sys; print(*[c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"])' $(DESIGN_FILE))
+bench_period = period=$(BENCH_PERIOD_NS); \
+	echo "$$period" | grep -Eqx '[0-9]+(\.[0-9]+)?' || { echo "FAIL: no clk period_ns in $(DESIGN_FILE)"; exit 1; }
 
 # $(call check,SCRIPT,LOG,SETTINGS): an openroad check, its figures and verdict printed
 check = mkdir -p $(CHECKS) && \
@@ -50,7 +69,7 @@ check-gated-flops: $(FINAL_DEF)
 	@grep -c '^gate ' $(CHECKS)/gated_flops.log | sed 's/^/clock gates listed in $(subst /,\/,$(CHECKS))\/gated_flops.log: /'
 
 check-banned-cells: $(BANNED_DESIGN)
-	@$(call check,banned_cells,$(CHECKS)/banned_cells.log,DESIGN=$(BANNED_DESIGN))
+	@$(call check,banned_cells,$(CHECKS)/banned_cells.log,DESIGN=$(BANNED_DESIGN) BANNED_LIST=$(BANNED_LIST))
 
 # kit cell models for every flavour, renamed copies of the RVT ones
 $(CELL_MODELS)/cells.f:
@@ -78,7 +97,8 @@ check-scan-shift: $(FINAL_NETLIST) $(CELL_MODELS)/cells.f
 # domain's reset first in turn
 check-reset: $(CELL_MODELS)/cells.f
 	@mkdir -p $(CHECKS)
-	@failed=0; \
+	@$(bench_period); \
+	failed=0; \
 	for first in both core ctrl; do \
 		for design in rtl netlist; do \
 			if [ $$design = rtl ]; then \
@@ -89,7 +109,7 @@ check-reset: $(CELL_MODELS)/cells.f
 				continue; \
 			fi; \
 			log=$(CHECKS)/reset_$${design}_$$first.log; \
-			$(call simulate,$$log,reset_x_tb,$$files tests/reset_x_tb.sv +first=$$first); \
+			$(call simulate,$$log,reset_x_tb,$$files tests/reset_x_tb.sv +first=$$first +period_ns=$$period); \
 			status=$$?; grep -H '^RESET' $$log; \
 			grep -q '^RESET PASS' $$log && test $$status -eq 0 || { echo "FAIL reset: $$log"; failed=1; }; \
 		done; \
@@ -105,7 +125,9 @@ POWER_SPEF := $(or $(SPEF),$(FINAL)/$(TOP).spef)
 # which would stretch the window, so the dump is cut where the window closed.
 $(CHECKS)/power_%.vcd: $(FINAL_NETLIST) $(CELL_MODELS)/cells.f tests/power_dump_tb.sv $(BENCH_FILES)
 	@rm -f $@
-	@$(call simulate,$(CHECKS)/power_$*.log,power_dump_tb,$(FINAL_NETLIST) -f $(CELL_MODELS)/cells.f $(MACRO_MODELS) $(BENCH_FILES) tests/power_dump_tb.sv +test=$* +dump=$@) || true
+	@$(bench_period); \
+	$(call simulate,$(CHECKS)/power_$*.log,power_dump_tb,$(FINAL_NETLIST) -f $(CELL_MODELS)/cells.f $(MACRO_MODELS) $(BENCH_FILES) \
+		tests/power_dump_tb.sv +test=$* +dump=$@ +period_ns=$$period) || true
 	@grep -E '^(FIGURE dump_|POWER DUMP|BENCH)' $(CHECKS)/power_$*.log
 	@test -s $@ || (echo "FAIL idle_power: the $* run left no activity dump"; false)
 	@end=$$(grep -a -b -m 1 '^\$$dumpoff' $@ | cut -d: -f1); \
@@ -133,14 +155,19 @@ check-scripts-fail: $(CELL_MODELS)/cells.f
 	@$(call expect_failure,floorplan,die aspect,$(call bad_check,floorplan,PLACED_DEF=$(BAD)/floorplan_bad.def SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow))
 	@$(call expect_failure,floorplan_missing,no file,$(call bad_check,floorplan,PLACED_DEF=$(BAD)/missing.def SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow))
 	@$(call expect_failure,floorplan_base,the base at,$(call bad_check,floorplan,PLACED_DEF=$(BAD)/floorplan_bad.def SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow BASE_DEF=$(BAD)/floorplan_base.def))
+	@$(call expect_failure,floorplan_base_pin,pin rd_rvalid differs from the base,$(call bad_check,floorplan,PLACED_DEF=$(BAD)/floorplan_bad.def SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow BASE_DEF=$(BAD)/floorplan_pin_moved.def))
+	@$(call expect_failure,floorplan_base_die,die area,$(call bad_check,floorplan,PLACED_DEF=$(BAD)/floorplan_bad.def SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow BASE_DEF=$(BAD)/floorplan_die_changed.def))
 	@$(call expect_failure,scan_balance,over the mean,$(call bad_check,floorplan,PLACED_DEF=$(BAD)/scan_balance_bad.v SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow CHECK_PARTS=scan))
 	@$(call expect_failure,clock_tree,no routed wires,$(call bad_check,clock_tree,ROUTED_DEF=$(BAD)/floorplan_bad.def CHECK_MODE=func SDC=constraints/func.sdc))
 	@$(call expect_failure,clock_tree_skew,clk in func at SS: skew,$(call bad_check,clock_tree,ROUTED_DEF=$(BAD)/clock_tree_bad.def SPEF=$(BAD)/clock_tree_bad.spef CHECK_MODE=func SDC=$(BAD)/clock_tree_bad.sdc))
 	@$(call expect_failure,vt_share,SLVT share,$(call bad_check,vt_share,DESIGN=$(BAD)/slvt_ungated.v))
 	@$(call expect_failure,gated_flops,behind a clock gate,$(call bad_check,gated_flops,DESIGN=$(BAD)/slvt_ungated.v))
 	@$(call expect_failure,banned_cells,instances of banned cells,$(call bad_check,banned_cells,DESIGN=$(BAD)/slvt_ungated.v))
+	@$(call expect_failure,banned_cells_list,listed in banned_list_bad.txt,$(call bad_check,banned_cells,DESIGN=$(BAD)/floorplan_bad.v BANNED_LIST=$(BAD)/banned_list_bad.txt))
 	@$(call expect_failure,idle_power,VCD_IDLE: no file,$(call bad_check,idle_power,FINAL_DEF=$(BAD)/floorplan_bad.def SDC_FUNC=constraints/func.sdc VCD_IDLE=$(BAD)/missing.vcd VCD_WORKLOAD=$(BAD)/missing.vcd))
 	@mkdir -p $(CHECKS)/bad && printf 'POWER DUMP FAIL: gate enables sort 1 engine 0 (1200.000 ns)\nPOWER DUMP FAIL: 1 problems\nBENCH PASS\n' > $(CHECKS)/bad/power_idle.log
 	@$(call expect_failure,idle_power_gates,gate enables sort 1,$(call bad_check,idle_power,FINAL_DEF=$(BAD)/floorplan_bad.def VCD_IDLE=$(BAD)/floorplan_bad.def VCD_WORKLOAD=$(BAD)/floorplan_bad.def LOG_IDLE=$(CHECKS)/bad/power_idle.log LOG_WORKLOAD=$(CHECKS)/bad/power_idle.log))
+	@printf 'FIGURE dump_cycles 2000\nFIGURE dump_period_ps 833.0\nPOWER DUMP PASS\nBENCH PASS\n' > $(CHECKS)/bad/power_period.log
+	@$(call expect_failure,idle_power_period,clk period 833.0 ps is not the SDC,$(call bad_check,idle_power,FINAL_DEF=$(BAD)/clock_tree_bad.def SDC_FUNC=$(BAD)/clock_tree_bad.sdc VCD_IDLE=$(BAD)/clock_tree_bad.def VCD_WORKLOAD=$(BAD)/clock_tree_bad.def LOG_IDLE=$(CHECKS)/bad/power_period.log LOG_WORKLOAD=$(CHECKS)/bad/power_period.log))
 	@$(call expect_failure,scan_shift,SCAN FAIL: chain 5,$(call simulate,/dev/stdout,scan_shift_tb,$(BAD)/scan_shift_bad.v -f $(CELL_MODELS)/cells.f tests/scan_shift_tb.sv $$(cat $(BAD)/scan_shift_bad.args)))
 	@$(call expect_failure,reset,csr_bvalid is x,$(call simulate,/dev/stdout,reset_x_tb,$(BAD)/reset_x_bad.sv tests/reset_x_tb.sv))

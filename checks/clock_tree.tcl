@@ -130,7 +130,11 @@ run_check {
                 lappend data $input
             }
         }
+        # Ports are skipped, because the timer gives every instance on a port's net as its cell.
         foreach start [get_fanin -to $data -startpoints_only -flat] {
+            if {[$start is_top_level_port]} {
+                continue
+            }
             set other [get_full_name [get_cells -of_objects $start]]
             if {[dict exists $owner $other] && [dict exists $latency SS $large [dict get $owner $other]]} {
                 dict set pairs [list [dict get $owner $other] $large $name $small] 1
@@ -138,6 +142,9 @@ run_check {
         }
         set outputs [get_pins -of_objects $cell -filter "direction == output"]
         foreach end [get_fanout -from $outputs -endpoints_only -flat] {
+            if {[$end is_top_level_port]} {
+                continue
+            }
             set other [get_full_name [get_cells -of_objects $end]]
             if {[dict exists $owner $other] && [dict exists $latency SS $large [dict get $owner $other]]} {
                 dict set pairs [list $name $small [dict get $owner $other] $large] 1

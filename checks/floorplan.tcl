@@ -525,6 +525,113 @@ proc def_macros {path} {
     return $places
 }
 
+# a shape of a pin placed at x y, in DEF orientation orient, as the box that it covers
+proc placed_box {x0 y0 x1 y1 x y orient} {
+    set corners {}
+    foreach {px py} [list $x0 $y0 $x1 $y1] {
+        switch $orient {
+            N {lappend corners $px $py}
+            S {lappend corners [expr {-$px}] [expr {-$py}]}
+            W {lappend corners [expr {-$py}] $px}
+            E {lappend corners $py [expr {-$px}]}
+            FN {lappend corners [expr {-$px}] $py}
+            FS {lappend corners $px [expr {-$py}]}
+            FW {lappend corners $py $px}
+            FE {lappend corners [expr {-$py}] [expr {-$px}]}
+            default {error "unknown orientation $orient"}
+        }
+    }
+    lassign $corners ax ay bx by
+    list [expr {min($ax, $bx) + $x}] [expr {min($ay, $by) + $y}] [expr {max($ax, $bx) + $x}] [expr {max($ay, $by) + $y}]
+}
+
+# {die pins} of another layout's DEF text: the die's corners, and each pin's shapes as a
+# sorted list of {layer xmin ymin xmax ymax}
+proc def_outline_and_pins {path} {
+    set text [read_text $path]
+    set units [[ord::get_db_tech] getDbUnitsPerMicron]
+    if {![regexp {\nUNITS\s+DISTANCE\s+MICRONS\s+(\d+)} $text -> def_units] || $def_units != $units} {
+        error "[file tail $path] is not in $units units a micron"
+    }
+    if {![regexp {\nDIEAREA\s+([^;]*);} $text -> points]} {
+        error "[file tail $path] has no DIEAREA"
+    }
+    set die [regexp -all -inline {\-?\d+} $points]
+
+    set pins [dict create]
+    set start [string first "\nPINS " $text]
+    if {$start < 0} {
+        return [list $die $pins]
+    }
+    set section [string range $text $start [string first "\nEND PINS" $text $start]]
+    foreach entry [lrange [split $section ";"] 1 end-1] {
+        set tokens [regexp -all -inline {\S+} $entry]
+        set first [lsearch -exact $tokens -]
+        if {$first < 0} {
+            error "[file tail $path]: can't read the pin entry '[string range [string trim $entry] 0 60]'"
+        }
+        set name [string map {\\ {}} [lindex $tokens $first+1]]
+        set shapes {}
+        set pending {}
+        for {set index $first} {$index < [llength $tokens]} {incr index} {
+            switch [lindex $tokens $index] {
+                LAYER {
+                    set layer [lindex $tokens $index+1]
+                    set open [lsearch -exact -start $index $tokens (]
+                    lassign [lrange $tokens $open+1 $open+6] x0 y0 close open2 x1 y1
+                    if {$close ne ")" || $open2 ne "(" || ![string is integer -strict $x1]} {
+                        error "[file tail $path]: can't read a shape of pin $name"
+                    }
+                    lappend pending [list $layer $x0 $y0 $x1 $y1]
+                }
+                POLYGON - VIA {
+                    error "[file tail $path]: pin $name has a [lindex $tokens $index] shape, which is not compared"
+                }
+                PLACED - FIXED - COVER {
+                    lassign [lrange $tokens $index+1 $index+5] open x y close orient
+                    if {$open ne "(" || $close ne ")" || ![string is integer -strict $y]} {
+                        error "[file tail $path]: can't read the place of pin $name"
+                    }
+                    foreach shape $pending {
+                        lassign $shape layer x0 y0 x1 y1
+                        lappend shapes [list $layer {*}[placed_box $x0 $y0 $x1 $y1 $x $y $orient]]
+                    }
+                    set pending {}
+                }
+            }
+        }
+        dict set pins $name [lsort $shapes]
+    }
+    return [list $die $pins]
+}
+
+proc pin_shapes {bterm} {
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    lsort $shapes
+}
+
+proc shape_text {shapes} {
+    set parts {}
+    foreach shape [lrange $shapes 0 2] {
+        lassign $shape layer x0 y0 x1 y1
+        lappend parts [format "%s (%.3f %.3f) (%.3f %.3f)" $layer [microns $x0] [microns $y0] [microns $x1] [microns $y1]]
+    }
+    if {[llength $shapes] > 3} {
+        lappend parts "and [expr {[llength $shapes] - 3}] more"
+    }
+    if {[llength $parts] == 0} {
+        return "no shape"
+    }
+    join $parts ", "
+}
+
+# The grade and the ECO must drop into the base's place on the chip: the same die, every macro
+# where the base has it, and every pin on the same layer at the same place and size.
 proc check_against_base {block base_def} {
     set base [def_macros $base_def]
     set moved 0
@@ -549,6 +656,48 @@ proc check_against_base {block base_def} {
         incr moved
     }
     figure macros_moved_from_base $moved
+
+    lassign [def_outline_and_pins $base_def] base_die base_pins
+    set die [$block getDieArea]
+    set own_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    if {$own_die ne $base_die} {
+        set own_text [join [lmap value $own_die {format %.3f [microns $value]}]]
+        set base_text [join [lmap value $base_die {format %.3f [microns $value]}]]
+        problem "die area ($own_text) differs from the base's ($base_text)"
+    }
+
+    set compared 0
+    set differing 0
+    foreach bterm [$block getBTerms] {
+        set name [string map {\\ {}} [$bterm getName]]
+        set shapes [pin_shapes $bterm]
+        incr compared
+        if {![dict exists $base_pins $name]} {
+            set text "pin $name is not in the base layout"
+        } elseif {[dict get $base_pins $name] ne $shapes} {
+            set text "pin $name differs from the base: [shape_text $shapes] here, [shape_text [dict get $base_pins $name]] there"
+        } else {
+            set text ""
+        }
+        dict unset base_pins $name
+        if {$text ne ""} {
+            if {$differing < 20} {
+                problem $text
+            }
+            incr differing
+        }
+    }
+    foreach name [dict keys $base_pins] {
+        if {$differing < 20} {
+            problem "pin $name of the base layout is missing"
+        }
+        incr differing
+    }
+    figure pins_compared_with_base $compared
+    figure pins_differing_from_base $differing
+    if {$differing >= 20} {
+        problem "$differing pins in all differ from the base's"
+    }
 }
 
 run_check {

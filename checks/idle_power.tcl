@@ -31,6 +31,14 @@ proc window_cycles {log run} {
     return $cycles
 }
 
+# the clk period that the bench ran at in the run that dumped, in ps
+proc dump_period {log run} {
+    if {![regexp -line {^FIGURE dump_period_ps ([0-9.]+)$} [read_text $log] -> period]} {
+        error "the $run run gives no clk period ([file tail $log])"
+    }
+    return $period
+}
+
 # Reads one dump. The timer warns when a clock's period in the dump differs from the SDC's by
 # over 10%, which a cut or stretched window gives, so that warning fails the check.
 proc read_activity {vcd scope run} {
@@ -253,6 +261,8 @@ run_check {
         note "no power figures from windows that are not clean"
         finish
     }
+    set idle_period [dump_period $::env(LOG_IDLE) idle]
+    set workload_period [dump_period $::env(LOG_WORKLOAD) workload]
     set scope [setting VCD_SCOPE power_dump_tb/bench/dut]
 
     foreach lib [kit_liberty SS] {
@@ -262,6 +272,20 @@ run_check {
     set ::clock_tree_built 1
     read_sdc [input_file SDC_FUNC]
     set_propagated_clock [all_clocks]
+
+    # The timer lets a dump's clock period stray from the SDC's by up to 10%, so the bench's own
+    # period is held to the SDC's here.
+    set sdc_period [get_property [get_clocks clk] period]
+    figure sdc_clk_period_ps [format %.1f $sdc_period]
+    foreach {run period} [list idle $idle_period workload $workload_period] {
+        if {abs($period - $sdc_period) > 0.5} {
+            problem [format "the %s run's clk period %.1f ps is not the SDC's %.1f ps" $run $period $sdc_period]
+        }
+    }
+    if {[llength $::problems]} {
+        note "no power figures from dumps at another clock period"
+        finish
+    }
     if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
         read_spef [input_file SPEF]
     } else {

@@ -72,6 +72,7 @@ module power_dump_tb;
     $display("FIGURE dump_start_ns %.3f", start_time);
     $display("FIGURE dump_end_ns %.3f", $realtime);
     $display("FIGURE dump_cycles %0d", cycles);
+    $display("FIGURE dump_period_ps %.1f", bench.period * 1000.0);
   endtask
 
   // from the bench's idle period once both gates have closed, to the first control

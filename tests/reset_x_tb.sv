@@ -2,11 +2,11 @@
 
 module reset_x_tb;
 
-  localparam real PERIOD = 0.937;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int CTRL_RESET_CYCLES = 8;
   localparam int WATCHED_CYCLES = 64;
 
+  real          period = 0.937;
   logic         clk = 1'b0;
   logic         ctrl_clk = 1'b0;
   logic         rst_n;
@@ -66,11 +66,12 @@ module reset_x_tb;
 
   // ctrl_clk rises with every other clk edge
   initial begin
+    void'($value$plusargs("period_ns=%f", period));
     forever begin
-      #(PERIOD / 2.0);
+      #(period / 2.0);
       clk = 1'b1;
       ctrl_clk = !ctrl_clk;
-      #(PERIOD / 2.0);
+      #(period / 2.0);
       clk = 1'b0;
     end
   end
@@ -113,16 +114,16 @@ module reset_x_tb;
 
   // each reset at its minimum length, with its port's inputs unknown while the logic is in reset
   task automatic core_reset();
-    #(PERIOD / 4.0);
+    #(period / 4.0);
     rst_n = 1'b0;
     repeat (3) @(posedge clk);
     core_in_reset = 1'b1;
-    #(PERIOD / 4.0);
+    #(period / 4.0);
     {rid_tvalid, rid_tdata, rid_tkeep, rid_tlast} = 'x;
     {rd_arready, rd_rvalid, rd_rdata, rd_rid, rd_rresp, rd_rlast} = 'x;
     out_tready = 1'bx;
     repeat (CORE_RESET_CYCLES - 3) @(posedge clk);
-    #(PERIOD / 4.0);
+    #(period / 4.0);
     rst_n = 1'b1;
     {rid_tvalid, rd_arready, rd_rvalid, out_tready} = '0;
     repeat (4) @(posedge clk);
@@ -132,15 +133,15 @@ module reset_x_tb;
   endtask
 
   task automatic ctrl_reset();
-    #(PERIOD / 4.0);
+    #(period / 4.0);
     ctrl_rst_n = 1'b0;
     repeat (3) @(posedge ctrl_clk);
     ctrl_in_reset = 1'b1;
-    #(PERIOD / 4.0);
+    #(period / 4.0);
     {csr_awvalid, csr_awaddr, csr_wvalid, csr_wdata, csr_wstrb, csr_bready} = 'x;
     {csr_arvalid, csr_araddr, csr_rready} = 'x;
     repeat (CTRL_RESET_CYCLES - 3) @(posedge ctrl_clk);
-    #(PERIOD / 4.0);
+    #(period / 4.0);
     ctrl_rst_n = 1'b1;
     {csr_awvalid, csr_wvalid, csr_bready, csr_arvalid, csr_rready} = '0;
     repeat (4) @(posedge ctrl_clk);
