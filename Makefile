@@ -169,6 +169,10 @@ equivalence-placed: $(LAYOUT)/2_place.v $(SYNTH)/$(TOP).v
 doc/layout.png: $(FINAL)/$(TOP).png
 	convert $< -resize 50% -colors 64 $@
 
+# the 1.2 GHz grade's, from its ECO database
+doc/layout_9600.png: build/9600/eco/$(TOP).png
+	convert $< -resize 50% -colors 64 $@
+
 # the 1.2 GHz grade's targets: make gds-9600 is make GRADE=9600 gds
 %-9600:
 	$(MAKE) GRADE=9600 $*
