@@ -153,6 +153,7 @@ feed-points: $(FINAL)/$(TOP).odb
 	grep -v '^\[\|^read \|^generated-by' $(FINAL)/feed_points.log
 
 $(LAYOUT)/2_place.def $(LAYOUT)/2_place.v: $(LAYOUT)/2_place.odb
+$(LAYOUT)/fabric_lag.tcl: $(LAYOUT)/3_cts.odb
 $(FINAL)/$(TOP).def: $(FINAL)/$(TOP).odb
 
 equivalence: $(SYNTH)/$(TOP).v
