@@ -158,12 +158,14 @@ base or ECO layout of the 1.067 GHz grade to the shorter period.
        The 1.067 GHz grade's grid holds the limit only up to about
        112.5 mW.
      - high
-     - The grade's M5 straps run at a pitch of 5.4 um instead of 10.8 um,
-       as a setting of the grade, so that the 1.067 GHz grade still
-       rebuilds line for line. The grid stays within the outline, the bump
+     - The grade's grid is strengthened by settings of the grade, so that
+       the 1.067 GHz grade still rebuilds line for line: M5 straps at half
+       the pitch over the cell rows and over the SRAMs, and M8 straps 2.0 um
+       wide at a 6.0 um pitch. The grid stays within the outline, the bump
        feed points and the layer rule, and aims at about 2.3%.
-     - Sign-off IR drop (``ir``) of the grade's configuration, at the north
-       edge's port cells and the view bank's east SRAM in particular.
+     - Sign-off IR drop (``ir``) of the grade's configuration: 2.64% on
+       ``VSS`` at the view bank's east SRAM with the M5 change alone (run 7),
+       1.21% with the whole change (run 8).
    * - G2
      - Idle and workload standard-cell power become about 2.10 and
        22.72 mW, so the 14% limit leaves about 1.25 mW for the leakage that
@@ -184,7 +186,7 @@ base or ECO layout of the 1.067 GHz grade to the shorter period.
      - Hold is timed at FF after each Vt step, and hold repair of the shift
        paths is a normal step of the grade's flow.
      - Sign-off hold at FF, with the worst hold paths in the grade's run
-       record.
+       record (*Runs*, runs 7 and 8).
    * - G4
      - The own idle-power check ran the bench without ``+period_ns``, so
        its activity had a 0.937 ns clock against constraints of 0.833 ns,

@@ -576,7 +576,9 @@ so an RTL change reaches both and is made only with a reason from a placed
 timing report of this grade. The candidates that the 1.067 GHz grade's
 paths show are a split of the head sum, the compactor's walk carry computed a
 cycle ahead, and a steer key replicated for each sort buffer, which keeps the
-run select in one cycle.
+run select in one cycle. None was needed: synthesis at the period and the
+flow of the 1.067 GHz grade closed the grade, with +27.8 ps of setup at SS
+on layout run 8 (*Runs*, runs 7 and 8).
 
 IR budget
 ~~~~~~~~~
@@ -603,21 +605,41 @@ layout's figures and keeps its grid.
      - about 2.64% (16.6 mV)
 
 The present grid holds the 2.5% limit up to about 112.5 mW, so the grade's
-grid is strengthened. Its M5 straps run at a pitch of 5.4 um instead of
-10.8 um, which is a setting of the grade, so that the 1.067 GHz grade still
-rebuilds line for line. The M8 and M9 straps, and with them the supply pins
+grid is strengthened, as settings of the grade, so that the 1.067 GHz grade
+still rebuilds line for line. The M9 straps, and with them the supply pins
 and the bump feed points, are unchanged, and the grid stays within the
-outline and on its layers. The aim is about 2.3%. The core straps take
-about 6% of the M5 layer instead of 3%.
+outline and on its layers. The aim is about 2.3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Straps
+     - 1.067 GHz grade
+     - 1.2 GHz grade
+   * - M5 over the cell rows (pitch)
+     - 10.8 um
+     - 5.4 um
+   * - M5 over the SRAMs (pitch)
+     - 5.4 um
+     - 2.7 um
+   * - M8 (width, pitch)
+     - 1.6 um, 10.8 um
+     - 2.0 um, 6.0 um
+   * - M9 (width, pitch)
+     - 1.6 um, 10.8 um
+     - 1.6 um, 10.8 um
+
+The core's M5 straps take about 6% of the M5 layer instead of 3%. M8 carries
+no signal, and 2.0 um is the rules' widest M8 strap.
 
 On the ECO layout the worst drops lie at the north edge, in the ``rd_`` port
 cells and capture flops (about 12 mV on both rails), and at the east SRAM of
-the view bank (14.8 mV on ``VSS``). The denser straps shorten the run of each
-cell rail to a strap. The SRAMs take their supply through their macro
-grids, whose M5 straps have the 5.4 um pitch in both grades, so at the view
-bank the setting helps only by the cell current that it takes off the shared
-M8 and M9 straps. Whether the drop there falls within the limit is shown by
-the grade's IR analysis.
+the view bank (14.8 mV on ``VSS``). The denser core straps shorten the run of
+each cell rail to a strap. With them alone, the grade's first layout (run 7)
+read 7.7 mV at the north edge but 2.64% (16.6 mV) at the east SRAM, which
+lies 28 um from the nearest ``VSS`` feed point, so the SRAMs' straps and the
+M8 straps, which carry the current across to the M9 feed points, were
+strengthened too. Run 8 reads 0.93% on ``VDD`` and 1.21% on ``VSS``.
 
 Leakage budget
 ~~~~~~~~~~~~~~
