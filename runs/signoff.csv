@@ -20,6 +20,27 @@ gather_engine,setup_slack_ns,0.048017
 gather_engine,synth_cells,62044
 gather_engine,timed_endpoints,85496
 gather_engine,wire_length_um,881273
+gather_engine_9600,bench_cycles,23772
+gather_engine_9600,bench_idle_end_ns,2853
+gather_engine_9600,bench_idle_start_ns,346
+gather_engine_9600,bench_read_tags,48
+gather_engine_9600,bench_rows_per_kcycle,242
+gather_engine_9600,bench_steady_end_ns,16225
+gather_engine_9600,bench_steady_start_ns,5662
+gather_engine_9600,cell_area_um2,13261
+gather_engine_9600,core_area_um2,58772.7
+gather_engine_9600,die_area_um2,60915.6
+gather_engine_9600,excepted_endpoints,16
+gather_engine_9600,exceptions,6
+gather_engine_9600,hold_slack_ns,0.003611
+gather_engine_9600,max_delays_ns,1.77
+gather_engine_9600,period_ns,0.833
+gather_engine_9600,power_mw,119.21
+gather_engine_9600,rows_per_kcycle_at_64_tags,322.667
+gather_engine_9600,setup_slack_ns,0.0278
+gather_engine_9600,synth_cells,62966
+gather_engine_9600,timed_endpoints,85496
+gather_engine_9600,wire_length_um,916992
 gather_engine_eco,bench_cycles,23772
 gather_engine_eco,bench_idle_end_ns,3209
 gather_engine_eco,bench_idle_start_ns,389
