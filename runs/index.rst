@@ -1,12 +1,15 @@
 Runs
 ====
 
-Each row is one run of the layout flow on the full design at 0.937 ns.
+Each row is one run of the layout flow on the full design, at 0.937 ns up to
+run 6 and at 0.833 ns (the 1.2 GHz grade, on the kit update's RC) from run 7.
 Slacks are at SS for setup and at FF for hold, in ps. Area is the
 standard-cell and macro area in um2. A run with a record of its own is named
 in the last column. Run 5 rebuilt from an empty build folder at commit b46ea06 matched
 its DEF line for line, and is the base of the ECO. Run 6 is timed with the kit update's
-extraction rules (wire capacitance raised by 12% on M1 to M4 and 6% on M5 to M7).
+extraction rules (wire capacitance raised by 12% on M1 to M4 and 6% on M5 to M7). With the
+grades' shared constraint text and flow settings (commit 5a255dd), run 5 again rebuilt to the
+same synthesized netlist and DEF byte for byte, and run 6 to the same DEF.
 
 .. list-table::
    :header-rows: 1
@@ -91,3 +94,43 @@ extraction rules (wire capacitance raised by 12% on M1 to M4 and 6% on M5 to M7)
      - 0
      - n/a
      - ``r07_eco.rst``
+   * - 7 (1.2 GHz grade)
+     - 5ab380f, flow at 04a06bf
+     - placement
+     - -48.9
+     - -0.3
+     - +2.1
+     - n/a
+     - n/a
+     - 32,755
+     - ``r08_grade_9600.rst``
+   * - 7 (1.2 GHz grade)
+     - same
+     - final, extracted with the kit update's rules
+     - +23.6
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - n/a
+     - ``r08_grade_9600.rst``
+   * - 8 (1.2 GHz grade)
+     - 5ab380f, flow at 0b89ddf
+     - placement
+     - -51.7
+     - -0.1
+     - +1.4
+     - n/a
+     - n/a
+     - 32,757
+     - ``r08_grade_9600.rst``
+   * - 8 (1.2 GHz grade)
+     - same
+     - ECO, extracted with the kit update's rules
+     - +21.3
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - n/a
+     - ``r08_grade_9600.rst``
