@@ -380,7 +380,8 @@ The 1.2 GHz grade
 
 ``gather_engine_9600`` is the same RTL built for the fabric clock of
 LPDDR5X-9600, with its own synthesis and layout on the kit as the late kit
-update left it. It has no ECO. The outline, the pins with their edges and
+update left it (layout run 8). Its last repairs are made by the ECO stage on
+its routed database, and its views come from that database. The outline, the pins with their edges and
 layers, the supply pins, the bump feed points, the resets, the registers and
 the programming sequence are those of the 1.067 GHz grade. ``ID`` and
 ``CAPABILITY`` read the same in both grades, so software cannot tell them
@@ -395,7 +396,10 @@ stays at 10 ns. The fabric's side of the read port keeps its insertion delay
 of 350 ps, and the constraints add the lag of the grade's tree to the
 ``rd_`` ports as in the 1.067 GHz grade.
 
-.. figure pending: mean insertion of clk and ctrl_clk at SS, and the fabric lag at the rd_ port registers, on the grade's final layout
+On run 8 the mean insertion at SS is 320.9 ps for ``clk`` and 315.1 ps for
+``ctrl_clk`` (own clock-tree check on the ECO's database). The 684 registers
+of the ``rd_`` port see ``clk`` 310.5 ps after the pin, so the fabric lag is
+39.5 ps, and the written constraints carry 413.5 ps on the ``rd_`` inputs.
 
 Each port keeps the share of its cycle that the 1.067 GHz grade gives the
 block across the interface (*Implementation plan*, section Port budgets of
@@ -438,10 +442,12 @@ so their lengths come from the chain trace of its layout.
 Supplies and power
 ~~~~~~~~~~~~~~~~~~
 
-The M8 and M9 straps, and with them the supply pins and the bump feed
-points, are those of the 1.067 GHz grade. Inside the block the M5 straps run
-at a pitch of 5.4 um instead of 10.8 um, because the faster clock raises the
-drop. The chip must place its bumps as for the 1.067 GHz grade.
+The M9 straps, and with them the supply pins and the bump feed points, are
+those of the 1.067 GHz grade, and the chip must place its bumps as for that
+grade. Inside the block the grid is stronger, because the faster clock raises
+the drop: the core's M5 straps run at a pitch of 5.4 um instead of 10.8 um,
+the SRAMs' M5 straps at 2.7 um instead of 5.4 um, and the M8 straps are
+2.0 um wide at a 6.0 um pitch instead of 1.6 um at 10.8 um.
 
 For the IR analysis each fakeram_256x128 dissipates 3.94 mW and each
 fakeram7_64x256 3.38 mW, 52.9 mW for the 14 macros, which are the
@@ -450,9 +456,15 @@ same way, the block is estimated at about 118.7 mW on the workload
 (*Implementation plan*, section IR budget). These are estimates, and the analysis takes
 ideal supplies at the bump points as in the 1.067 GHz grade.
 
-.. figure pending: IR drop of VDD and VSS on the grade's final layout, sign-off ir, with what it leaves of 2.5% for the chip's network
+On run 8 the whole sign-off run of the grade reads 0.93% (5.9 mV) on
+``VDD`` and 1.21% (7.6 mV) on ``VSS`` for 119 mW, which leaves 1.29% of the
+2.5% for the chip's own network to the bumps. With the 1.067 GHz grade's
+grid, run 7 had read 1.78% and 2.64%, the worst at the east SRAM of the view
+bank (*Runs*, runs 7 and 8).
 
-.. figure pending: block, macro and standard-cell power on the workload at SS, and idle standard-cell power against the workload's, on the grade's final layout
+On run 8 the block takes 119.2 mW on the workload at SS (sign-off power,
+with the stated SRAM figures). Its standard cells take 23.1 mW on the
+workload and 2.0 mW idle (8.64%, own idle-power check).
 
 Views
 ~~~~~
