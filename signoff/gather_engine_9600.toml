@@ -38,6 +38,7 @@ vars = { GRADE = "9600", LAYOUT_DIR = "build/9600/layout" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { GRADE = "9600", LAYOUT_DIR = "build/9600/layout" }
 
 [[macro]]
 name = "fakeram_256x128"
