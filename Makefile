@@ -185,8 +185,13 @@ ci:
 # All three levels from the committed files: the 1.067 GHz base, the late kit update's ECO on a
 # copy of it, and the 1.2 GHz grade. Each is built, signed off with its figures recorded and
 # checked by the project's own checks, and the levels run side by side once the kit update's
-# files exist. SIGNOFF_JOBS sets each sign-off run's parallel jobs.
-SIGNOFF_JOBS ?= 5
+# files exist. SIGNOFF_JOBS sets each sign-off run's parallel jobs. At most SIGNOFF_SLOTS
+# sign-off runs go at once (scripts/signoff_slot.sh): each run's controller holds up to 9 GB,
+# and three runs of five jobs each with their tools reached 45 GB and lost one run to the
+# out-of-memory killer on a 47 GB machine. The third level's sign-off run waits for a slot.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_RUN = SIGNOFF_SLOTS=$(SIGNOFF_SLOTS) scripts/signoff_slot.sh build/signoff/slots signoff run
 LEVELS := level-base level-eco level-9600
 .PHONY: $(LEVELS)
 
@@ -197,25 +202,26 @@ signoff:
 
 level-base: gds
 	status=0; \
-	signoff run signoff/gather_engine.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/gather_engine || status=1; \
+	$(SIGNOFF_RUN) signoff/gather_engine.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/gather_engine || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 level-eco: gds
 	status=0; \
 	$(MAKE) eco handoff || exit 1; \
-	signoff run signoff/gather_engine_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/gather_engine_eco || status=1; \
+	$(SIGNOFF_RUN) signoff/gather_engine_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/gather_engine_eco || status=1; \
 	$(MAKE) -k checks-eco || status=1; \
 	exit $$status
 
 level-9600:
 	status=0; \
 	$(MAKE) GRADE=9600 gds eco handoff || exit 1; \
-	signoff run signoff/gather_engine_9600.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/gather_engine_9600 || status=1; \
+	$(SIGNOFF_RUN) signoff/gather_engine_9600.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/gather_engine_9600 || status=1; \
 	$(MAKE) -k GRADE=9600 checks || status=1; \
 	exit $$status
 
-# the release runs of the three configurations, side by side, once make signoff has passed
+# the release runs of the three configurations, side by side (at most SIGNOFF_SLOTS at once),
+# once make signoff has passed
 RELEASES := release-base release-eco release-9600
 .PHONY: $(RELEASES)
 
@@ -223,13 +229,13 @@ release:
 	$(MAKE) -k -j 3 $(RELEASES)
 
 release-base:
-	signoff run signoff/gather_engine.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/gather_engine_release
+	$(SIGNOFF_RUN) signoff/gather_engine.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/gather_engine_release
 
 release-eco:
-	signoff run signoff/gather_engine_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/gather_engine_eco_release
+	$(SIGNOFF_RUN) signoff/gather_engine_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/gather_engine_eco_release
 
 release-9600:
-	signoff run signoff/gather_engine_9600.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/gather_engine_9600_release
+	$(SIGNOFF_RUN) signoff/gather_engine_9600.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/gather_engine_9600_release
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(STAMPS) $(GRADE_BUILD)/equivalence $(GRADE_BUILD)/equivalence_placed
