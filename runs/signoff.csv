@@ -33,7 +33,7 @@ gather_engine_9600,die_area_um2,60915.6
 gather_engine_9600,excepted_endpoints,16
 gather_engine_9600,exceptions,6
 gather_engine_9600,hold_slack_ns,0.003611
-gather_engine_9600,max_delays_ns,1.77
+gather_engine_9600,max_delays_ns,0.833
 gather_engine_9600,period_ns,0.833
 gather_engine_9600,power_mw,119.21
 gather_engine_9600,rows_per_kcycle_at_64_tags,322.667
