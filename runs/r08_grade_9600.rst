@@ -11,7 +11,8 @@ Run 7: synthesis at the period
 ------------------------------
 
 Synthesis at 0.833 ns, with the same 40 ps of extra setup uncertainty as the
-1.067 GHz grade, gave 62,980 cells against 62,044 and moved the Vt mix
+1.067 GHz grade, gave 62,966 standard cells against 62,044 (62,980 and
+62,058 with the 14 macros, as the synthesis log counts) and moved the Vt mix
 towards the faster flavours by itself. At placement 673 endpoints lay within
 60 ps of the limit, and only 19 missed it. The clock tree then took every
 setup endpoint to positive slack, so no step beyond the flow of the 1.067 GHz
