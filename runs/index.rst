@@ -9,9 +9,10 @@ in the last column. Run 5 rebuilt from an empty build folder at commit b46ea06 m
 its DEF line for line, and is the base of the ECO. Run 6 is timed with the kit update's
 extraction rules (wire capacitance raised by 12% on M1 to M4 and 6% on M5 to M7). With the
 grades' shared constraint text and flow settings (commit 5a255dd), run 5 again rebuilt to the
-same synthesized netlist and DEF byte for byte, and run 6 to the same DEF. ``make signoff`` in a
-clean clone of commit 8408558, from an empty build folder, rebuilt runs 5, 6 and 8 to the same
-synthesized netlists and DEFs byte for byte (SHA-1 compared with the project folder's builds).
+same synthesized netlist and DEF byte for byte, and run 6 to the same DEF. ``make signoff`` in
+clean clones of commits 8408558 and 8d32a48, each from an empty build folder, rebuilt runs 5, 6
+and 8 to the same synthesized netlists and DEFs byte for byte (SHA-1 compared with the project
+folder's builds).
 
 .. list-table::
    :header-rows: 1
