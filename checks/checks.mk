@@ -148,6 +148,14 @@ expect_failure = mkdir -p $(CHECKS) && ( $(3) ) > $(CHECKS)/bad_$(1).log 2>&1; s
 		tail -20 $(CHECKS)/bad_$(1).log; echo "FAIL check-scripts-fail: $(1) did not fail on its bad input"; exit 1; \
 	fi
 
+# $(call expect_pass,NAME,EXPECTED TEXT,COMMAND): a planted input that the check must accept
+expect_pass = mkdir -p $(CHECKS) && ( $(3) ) > $(CHECKS)/good_$(1).log 2>&1; status=$$?; \
+	if [ $$status -eq 0 ] && grep -q '$(2)' $(CHECKS)/good_$(1).log; then \
+		echo "passed as planted: $(1)"; \
+	else \
+		tail -20 $(CHECKS)/good_$(1).log; echo "FAIL check-scripts-fail: $(1) did not pass on its good input"; exit 1; \
+	fi
+
 BAD := tests/checks
 bad_check = PLATFORM_DIR=$(PLATFORM_DIR) TOP=$(TOP) $(2) openroad -no_splash -threads 4 -exit checks/$(1).tcl
 
@@ -158,10 +166,16 @@ check-scripts-fail: $(CELL_MODELS)/cells.f
 	@$(call expect_failure,floorplan_base_pin,pin rd_rvalid differs from the base,$(call bad_check,floorplan,PLACED_DEF=$(BAD)/floorplan_bad.def SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow BASE_DEF=$(BAD)/floorplan_pin_moved.def))
 	@$(call expect_failure,floorplan_base_die,die area,$(call bad_check,floorplan,PLACED_DEF=$(BAD)/floorplan_bad.def SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow BASE_DEF=$(BAD)/floorplan_die_changed.def))
 	@$(call expect_failure,scan_balance,over the mean,$(call bad_check,floorplan,PLACED_DEF=$(BAD)/scan_balance_bad.v SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow CHECK_PARTS=scan))
+	@$(call expect_failure,scan_spare_name,1 scan flops lie on no chain,$(call bad_check,floorplan,PLACED_DEF=$(BAD)/spare_off_chain_bad.v SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow CHECK_PARTS=scan))
+	@mkdir -p $(CHECKS)/bad && sed 's/c03_spare_flop0/spare_c03_flop0/' $(BAD)/spare_off_chain_bad.v > $(CHECKS)/bad/spare_off_chain.v
+	@$(call expect_pass,scan_spare,FIGURE spare_flops 1,$(call bad_check,floorplan,PLACED_DEF=$(CHECKS)/bad/spare_off_chain.v SYNTH_NETLIST=$(BAD)/floorplan_bad.v FLOW_DIR=flow CHECK_PARTS=scan))
 	@$(call expect_failure,clock_tree,no routed wires,$(call bad_check,clock_tree,ROUTED_DEF=$(BAD)/floorplan_bad.def CHECK_MODE=func SDC=constraints/func.sdc))
 	@$(call expect_failure,clock_tree_skew,clk in func at SS: skew,$(call bad_check,clock_tree,ROUTED_DEF=$(BAD)/clock_tree_bad.def SPEF=$(BAD)/clock_tree_bad.spef CHECK_MODE=func SDC=$(BAD)/clock_tree_bad.sdc))
 	@$(call expect_failure,vt_share,SLVT share,$(call bad_check,vt_share,DESIGN=$(BAD)/slvt_ungated.v))
 	@$(call expect_failure,gated_flops,behind a clock gate,$(call bad_check,gated_flops,DESIGN=$(BAD)/slvt_ungated.v))
+	@$(call expect_failure,gated_flops_spare_name,c03_spare_flop0 has no clock,$(call bad_check,gated_flops,DESIGN=$(BAD)/spare_unclocked_bad.v))
+	@mkdir -p $(CHECKS)/bad && sed 's/c03_spare_flop0/spare_c03_flop0/' $(BAD)/spare_unclocked_bad.v > $(CHECKS)/bad/spare_unclocked.v
+	@$(call expect_pass,gated_flops_spare,FIGURE spare_flops 1,$(call bad_check,gated_flops,DESIGN=$(CHECKS)/bad/spare_unclocked.v))
 	@$(call expect_failure,banned_cells,instances of banned cells,$(call bad_check,banned_cells,DESIGN=$(BAD)/slvt_ungated.v))
 	@$(call expect_failure,banned_cells_list,listed in banned_list_bad.txt,$(call bad_check,banned_cells,DESIGN=$(BAD)/floorplan_bad.v BANNED_LIST=$(BAD)/banned_list_bad.txt))
 	@$(call expect_failure,idle_power,VCD_IDLE: no file,$(call bad_check,idle_power,FINAL_DEF=$(BAD)/floorplan_bad.def SDC_FUNC=constraints/func.sdc VCD_IDLE=$(BAD)/missing.vcd VCD_WORKLOAD=$(BAD)/missing.vcd))

@@ -313,9 +313,14 @@ proc check_pins {block} {
 proc check_scan {block} {
     set flops {}
     set unscanned {}
+    set spares 0
     set stitched 0
     foreach inst [$block getInsts] {
         if {![is_flop $inst]} {
+            continue
+        }
+        if {[is_spare $inst]} {
+            incr spares
             continue
         }
         if {[is_scan_flop $inst]} {
@@ -329,6 +334,7 @@ proc check_scan {block} {
     }
     figure scan_flops [llength $flops]
     figure unscanned_flops [llength $unscanned]
+    figure spare_flops $spares
     foreach name [lrange $unscanned 0 9] {
         problem "flop $name is not a scan flop and has no asynchronous reset"
     }

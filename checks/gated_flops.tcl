@@ -31,6 +31,7 @@ run_check {
     set network [clock_network $block {clk ctrl_clk}]
 
     set flops 0
+    set spares 0
     set gated 0
     set below [dict create]
     set unclocked 0
@@ -38,6 +39,10 @@ run_check {
     foreach inst [$block getInsts] {
         set cell [[$inst getMaster] getName]
         if {![dict exists $cells $cell] || [dict get $cells $cell kind] ne "ff"} {
+            continue
+        }
+        if {[is_spare $inst]} {
+            incr spares
             continue
         }
         incr flops
@@ -83,6 +88,7 @@ run_check {
     set share [expr {100.0 * $gated / $flops}]
     figure clock_gates [llength $list]
     figure flops $flops
+    figure spare_flops $spares
     figure gated_flops $gated
     figure control_and_synchronizer_flops $ungated_by_rule
     figure gated_flops_pct [format %.2f $share]

@@ -133,6 +133,11 @@ proc driver_iterm {net} {
     return NULL
 }
 
+# Spare cells are kept for metal-only changes, with every input tied off and on no scan chain.
+proc is_spare {inst} {
+    string match spare_* [$inst getName]
+}
+
 proc is_gate {inst} {
     set master [$inst getMaster]
     expr {[$master findMTerm GCLK] ne "NULL" && [$master findMTerm ENA] ne "NULL"}
