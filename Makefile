@@ -182,22 +182,23 @@ doc/layout_9600.png: build/9600/eco/$(TOP).png
 ci:
 	THREADS=8 scripts/ci.sh
 
-# All three levels from the committed files: the 1.067 GHz base, the late kit update's ECO on a
-# copy of it, and the 1.2 GHz grade. Each is built, signed off with its figures recorded and
-# checked by the project's own checks, and the levels run side by side once the kit update's
-# files exist. SIGNOFF_JOBS sets each sign-off run's parallel jobs. At most SIGNOFF_SLOTS
-# sign-off runs go at once (scripts/signoff_slot.sh): each run's controller holds up to 9 GB,
-# and three runs of five jobs each with their tools reached 45 GB and lost one run to the
-# out-of-memory killer on a 47 GB machine. The third level's sign-off run waits for a slot.
+# All four levels from the committed files: the 1.067 GHz base, the late kit update's ECO on a
+# copy of it, the 1.2 GHz grade, and revision 1 on a copy of the ECO. Each is built, signed off
+# with its figures recorded and checked by the project's own checks, and the levels run side by
+# side once the kit update's files exist. SIGNOFF_JOBS sets each sign-off run's parallel jobs.
+# At most SIGNOFF_SLOTS sign-off runs go at once (scripts/signoff_slot.sh): each run's
+# controller holds up to 9 GB, and three runs of five jobs each with their tools reached 45 GB
+# and lost one run to the out-of-memory killer on a 47 GB machine. The third and fourth levels'
+# sign-off runs wait for a slot.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_SLOTS ?= 2
 SIGNOFF_RUN = SIGNOFF_SLOTS=$(SIGNOFF_SLOTS) scripts/signoff_slot.sh build/signoff/slots signoff run
-LEVELS := level-base level-eco level-9600
+LEVELS := level-base level-eco level-9600 level-rev1
 .PHONY: $(LEVELS)
 
 signoff:
 	@start=$$(date +%s); \
-	$(MAKE) kit-update && $(MAKE) -k -j 3 $(LEVELS); status=$$?; \
+	$(MAKE) kit-update && $(MAKE) -k -j 4 $(LEVELS); status=$$?; \
 	echo "make signoff: all levels in $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 level-base: gds
@@ -206,9 +207,8 @@ level-base: gds
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-level-eco: gds
+level-eco: level-eco-build
 	status=0; \
-	$(MAKE) eco handoff || exit 1; \
 	$(SIGNOFF_RUN) signoff/gather_engine_eco.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/gather_engine_eco || status=1; \
 	$(MAKE) -k checks-eco || status=1; \
 	exit $$status
@@ -220,13 +220,26 @@ level-9600:
 	$(MAKE) -k GRADE=9600 checks || status=1; \
 	exit $$status
 
-# the release runs of the three configurations, side by side (at most SIGNOFF_SLOTS at once),
+# Revision 1 builds on the ECO's database, so it starts once the ECO's layout and views are
+# built, and no two builds read the same stamps at once.
+level-rev1: level-eco-build
+	status=0; \
+	$(MAKE) rev1 rev1-handoff || exit 1; \
+	$(SIGNOFF_RUN) signoff/gather_engine_rev1.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/gather_engine_rev1 || status=1; \
+	$(MAKE) -k checks-rev1 || status=1; \
+	exit $$status
+
+.PHONY: level-eco-build
+level-eco-build: gds
+	$(MAKE) eco handoff
+
+# the release runs of the four configurations, side by side (at most SIGNOFF_SLOTS at once),
 # once make signoff has passed
-RELEASES := release-base release-eco release-9600
+RELEASES := release-base release-eco release-9600 release-rev1
 .PHONY: $(RELEASES)
 
 release:
-	$(MAKE) -k -j 3 $(RELEASES)
+	$(MAKE) -k -j 4 $(RELEASES)
 
 release-base:
 	$(SIGNOFF_RUN) signoff/gather_engine.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/gather_engine_release
@@ -236,6 +249,9 @@ release-eco:
 
 release-9600:
 	$(SIGNOFF_RUN) signoff/gather_engine_9600.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/gather_engine_9600_release
+
+release-rev1:
+	$(SIGNOFF_RUN) signoff/gather_engine_rev1.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/gather_engine_rev1_release
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(STAMPS) $(GRADE_BUILD)/equivalence $(GRADE_BUILD)/equivalence_placed

@@ -16,4 +16,18 @@ settings of that copy. A patch that does not apply stops the build.
 A patch to ``rtl/`` is not synthesized by the stage. Its logic must be
 brought into the database by the ECO script itself.
 
-The kit update needs no patch, so the folder holds none at present.
+The kit update needs no patch, so the folder holds none at its top.
+
+Revision 1
+----------
+
+``eco/rev1/`` holds the changes of revision 1, the fix of the ``STATUS``
+clear: ``rtl.patch``, ``model.patch`` and ``tb.patch``, and
+``registers.txt``, the registers whose next state the RTL change touches.
+``make rev1-source`` copies ``rtl/``, ``tb/`` and ``model/`` to
+``build/rev1/source`` and applies ``eco/rev1/*.patch`` there in name order.
+These patches lie outside ``eco/*.patch``, so the kit update's ECO and its
+database stay as they were. Unlike the kit update, the RTL patch is
+synthesized (``make rev1-synth``), and ``scripts/eco_patch.py`` derives
+from that netlist the gates that ``flow/rev1_patch.tcl`` copies into the
+database (*Implementation plan*, section Revision 1).
