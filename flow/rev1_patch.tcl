@@ -497,7 +497,7 @@ foreach kind {added removed resized moved} {
 close $record
 
 set spare_list [open $rev1/spare_cells.txt w]
-puts $spare_list "# instance cell x_um y_um, lower left corner"
+puts $spare_list "# spare cells of revision 1, written by make rev1 (flow/rev1_patch.tcl): instance, cell, lower left corner x and y in um"
 foreach inst $spares {
     lassign [$inst getLocation] x y
     puts $spare_list [format "%s %s %.3f %.3f" [$inst getName] [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]

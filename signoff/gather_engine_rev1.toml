@@ -122,3 +122,16 @@ optional = true
 [power]
 sources.VDD = [["M9", 17.560, 17.000], ["M9", 17.560, 25.000], ["M9", 17.560, 33.000], ["M9", 28.360, 17.000], ["M9", 28.360, 25.000], ["M9", 28.360, 33.000], ["M9", 17.560, 67.000], ["M9", 17.560, 75.000], ["M9", 17.560, 83.000], ["M9", 28.360, 67.000], ["M9", 28.360, 75.000], ["M9", 28.360, 83.000], ["M9", 17.560, 117.000], ["M9", 17.560, 125.000], ["M9", 17.560, 133.000], ["M9", 28.360, 117.000], ["M9", 28.360, 125.000], ["M9", 28.360, 133.000], ["M9", 17.560, 167.000], ["M9", 17.560, 175.000], ["M9", 17.560, 183.000], ["M9", 28.360, 167.000], ["M9", 28.360, 175.000], ["M9", 28.360, 183.000], ["M9", 71.560, 17.000], ["M9", 71.560, 25.000], ["M9", 71.560, 33.000], ["M9", 82.360, 17.000], ["M9", 82.360, 25.000], ["M9", 82.360, 33.000], ["M9", 71.560, 67.000], ["M9", 71.560, 75.000], ["M9", 71.560, 83.000], ["M9", 82.360, 67.000], ["M9", 82.360, 75.000], ["M9", 82.360, 83.000], ["M9", 71.560, 117.000], ["M9", 71.560, 125.000], ["M9", 71.560, 133.000], ["M9", 82.360, 117.000], ["M9", 82.360, 125.000], ["M9", 82.360, 133.000], ["M9", 71.560, 167.000], ["M9", 71.560, 175.000], ["M9", 71.560, 183.000], ["M9", 82.360, 167.000], ["M9", 82.360, 175.000], ["M9", 82.360, 183.000], ["M9", 125.560, 17.000], ["M9", 125.560, 25.000], ["M9", 125.560, 33.000], ["M9", 125.560, 67.000], ["M9", 125.560, 75.000], ["M9", 125.560, 83.000], ["M9", 125.560, 117.000], ["M9", 125.560, 125.000], ["M9", 125.560, 133.000], ["M9", 125.560, 167.000], ["M9", 125.560, 175.000], ["M9", 125.560, 183.000], ["M9", 168.760, 17.000], ["M9", 168.760, 25.000], ["M9", 168.760, 33.000], ["M9", 179.560, 17.000], ["M9", 179.560, 25.000], ["M9", 179.560, 33.000], ["M9", 168.760, 67.000], ["M9", 168.760, 75.000], ["M9", 168.760, 83.000], ["M9", 179.560, 67.000], ["M9", 179.560, 75.000], ["M9", 179.560, 83.000], ["M9", 168.760, 117.000], ["M9", 168.760, 125.000], ["M9", 168.760, 133.000], ["M9", 179.560, 117.000], ["M9", 179.560, 125.000], ["M9", 179.560, 133.000], ["M9", 168.760, 167.000], ["M9", 168.760, 175.000], ["M9", 168.760, 183.000], ["M9", 179.560, 167.000], ["M9", 179.560, 175.000], ["M9", 179.560, 183.000], ["M9", 222.760, 17.000], ["M9", 222.760, 25.000], ["M9", 222.760, 33.000], ["M9", 233.560, 17.000], ["M9", 233.560, 25.000], ["M9", 233.560, 33.000], ["M9", 222.760, 67.000], ["M9", 222.760, 75.000], ["M9", 222.760, 83.000], ["M9", 233.560, 67.000], ["M9", 233.560, 75.000], ["M9", 233.560, 83.000], ["M9", 222.760, 117.000], ["M9", 222.760, 125.000], ["M9", 222.760, 133.000], ["M9", 233.560, 117.000], ["M9", 233.560, 125.000], ["M9", 233.560, 133.000], ["M9", 222.760, 167.000], ["M9", 222.760, 175.000], ["M9", 222.760, 183.000], ["M9", 233.560, 167.000], ["M9", 233.560, 175.000], ["M9", 233.560, 183.000], ["M9", 276.760, 17.000], ["M9", 276.760, 25.000], ["M9", 276.760, 33.000], ["M9", 276.760, 67.000], ["M9", 276.760, 75.000], ["M9", 276.760, 83.000], ["M9", 276.760, 117.000], ["M9", 276.760, 125.000], ["M9", 276.760, 133.000], ["M9", 276.760, 167.000], ["M9", 276.760, 175.000], ["M9", 276.760, 183.000]]
 sources.VSS = [["M9", 4.160, 8.000], ["M9", 4.160, 42.000], ["M9", 4.160, 50.000], ["M9", 4.160, 58.000], ["M9", 4.160, 92.000], ["M9", 4.160, 100.000], ["M9", 4.160, 108.000], ["M9", 4.160, 142.000], ["M9", 4.160, 150.000], ["M9", 4.160, 158.000], ["M9", 4.160, 192.000], ["M9", 4.160, 200.000], ["M9", 47.360, 8.000], ["M9", 58.160, 8.000], ["M9", 47.360, 42.000], ["M9", 47.360, 50.000], ["M9", 47.360, 58.000], ["M9", 58.160, 42.000], ["M9", 58.160, 50.000], ["M9", 58.160, 58.000], ["M9", 47.360, 92.000], ["M9", 47.360, 100.000], ["M9", 47.360, 108.000], ["M9", 58.160, 92.000], ["M9", 58.160, 100.000], ["M9", 58.160, 108.000], ["M9", 47.360, 142.000], ["M9", 47.360, 150.000], ["M9", 47.360, 158.000], ["M9", 58.160, 142.000], ["M9", 58.160, 150.000], ["M9", 58.160, 158.000], ["M9", 47.360, 192.000], ["M9", 47.360, 200.000], ["M9", 58.160, 192.000], ["M9", 58.160, 200.000], ["M9", 101.360, 8.000], ["M9", 101.360, 42.000], ["M9", 101.360, 50.000], ["M9", 101.360, 58.000], ["M9", 101.360, 92.000], ["M9", 101.360, 100.000], ["M9", 101.360, 108.000], ["M9", 101.360, 142.000], ["M9", 101.360, 150.000], ["M9", 101.360, 158.000], ["M9", 101.360, 192.000], ["M9", 101.360, 200.000], ["M9", 144.560, 8.000], ["M9", 155.360, 8.000], ["M9", 144.560, 42.000], ["M9", 144.560, 50.000], ["M9", 144.560, 58.000], ["M9", 155.360, 42.000], ["M9", 155.360, 50.000], ["M9", 155.360, 58.000], ["M9", 144.560, 92.000], ["M9", 144.560, 100.000], ["M9", 144.560, 108.000], ["M9", 155.360, 92.000], ["M9", 155.360, 100.000], ["M9", 155.360, 108.000], ["M9", 144.560, 142.000], ["M9", 144.560, 150.000], ["M9", 144.560, 158.000], ["M9", 155.360, 142.000], ["M9", 155.360, 150.000], ["M9", 155.360, 158.000], ["M9", 144.560, 192.000], ["M9", 144.560, 200.000], ["M9", 155.360, 192.000], ["M9", 155.360, 200.000], ["M9", 198.560, 8.000], ["M9", 198.560, 42.000], ["M9", 198.560, 50.000], ["M9", 198.560, 58.000], ["M9", 198.560, 92.000], ["M9", 198.560, 100.000], ["M9", 198.560, 108.000], ["M9", 198.560, 142.000], ["M9", 198.560, 150.000], ["M9", 198.560, 158.000], ["M9", 198.560, 192.000], ["M9", 198.560, 200.000], ["M9", 241.760, 8.000], ["M9", 252.560, 8.000], ["M9", 241.760, 42.000], ["M9", 241.760, 50.000], ["M9", 241.760, 58.000], ["M9", 252.560, 42.000], ["M9", 252.560, 50.000], ["M9", 252.560, 58.000], ["M9", 241.760, 92.000], ["M9", 241.760, 100.000], ["M9", 241.760, 108.000], ["M9", 252.560, 92.000], ["M9", 252.560, 100.000], ["M9", 252.560, 108.000], ["M9", 241.760, 142.000], ["M9", 241.760, 150.000], ["M9", 241.760, 158.000], ["M9", 252.560, 142.000], ["M9", 252.560, 150.000], ["M9", 252.560, 158.000], ["M9", 241.760, 192.000], ["M9", 241.760, 200.000], ["M9", 252.560, 192.000], ["M9", 252.560, 200.000]]
+
+# the hand-off views of revision 1, committed for the chip's integration
+[[rebuilt]]
+committed = "views/rev1/gather_engine.lef"
+built = "build/rev1/handoff/views/gather_engine.lef"
+
+[[rebuilt]]
+committed = "views/rev1/gather_engine_*.lib"
+built = "build/rev1/handoff/views/gather_engine_*.lib"
+
+[[rebuilt]]
+committed = "views/rev1/spare_cells.txt"
+built = "build/rev1/handoff/spare_cells.txt"
