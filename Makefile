@@ -180,7 +180,7 @@ doc/layout_9600.png: build/9600/eco/$(TOP).png
 
 # what CI runs on every landing
 ci:
-	THREADS=8 scripts/ci.sh
+	THREADS=2 scripts/ci.sh
 
 # All four levels from the committed files: the 1.067 GHz base, the late kit update's ECO on a
 # copy of it, the 1.2 GHz grade, and revision 1 on a copy of the ECO. Each is built, signed off
