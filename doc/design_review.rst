@@ -5,7 +5,8 @@ The plan was reviewed by readers who had only the requirements and the plan.
 Each finding below is a case that fails on the plan as first written, with
 the change that the plan took and the test or run that covers it. Findings
 R1 to R11 come from the first review of the plan, C1 to C4 from a second one.
-The findings on the 1.2 GHz grade are listed in section The 1.2 GHz grade.
+The findings on the 1.2 GHz grade are listed in section The 1.2 GHz grade,
+and those on revision 1 in section Revision 1.
 
 .. list-table::
    :header-rows: 1
@@ -195,3 +196,79 @@ base or ECO layout of the 1.067 GHz grade to the shorter period.
      - Every simulation of the bench in the project's checks takes the
        grade's period from make.
      - Own idle-power check on the grade's final layout.
+
+Revision 1
+----------
+
+Findings V1 to V6 are those on the first plan of revision 1, which added a
+``CONTROL`` bit to stop the engine on an error besides the new ``ID`` and the
+spare cells. Three findings showed that the stop bit could not serve its
+purpose, so it was dropped. A fourth showed a defect of the released RTL,
+which revision 1 now fixes instead (*Implementation plan*, section
+Revision 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 28 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A write of 1s to ``STATUS`` loses an event. ``status_clear`` is a
+       ``ctrl_clk`` register, so ``engine_control`` applies it at two
+       ``clk`` edges. An error R beat at e0 sets ``READ_ERROR`` at e1, and
+       the clear still present at e2 clears it. ``STATUS`` reads 0,
+       ``csr_irq`` falls with no bit behind it, and a driver that clears
+       ``BATCH_DONE`` as the next batch finishes waits for ever. Both
+       released grades have it. The bench clears ``STATUS`` only when idle.
+     - high
+     - Revision 1 applies each clear at exactly one ``clk`` edge, so an
+       event at that edge wins and no event is lost. The README lists the
+       defect for revision 0.
+     - Bench run ``status_clear`` of revision 1 on the patched RTL and on
+       the final netlist (sign-off ``bench`` and ``gatesim``); the same run
+       on revision 0's RTL fails, and its failing lines are kept in the
+       run record (*Runs*, run 9).
+   * - V2
+     - A stop in mid-batch leaves accepted rows unfinished. With 300 rows
+       of batch N+1 accepted and no TLAST when N's error sets, ``rid_tready``
+       falls, TLAST never arrives, the rows make no views, ``STATUS.IDLE``
+       never reads 1, and the reset that needs IDLE is blocked.
+     - high
+     - The stop bit is dropped from revision 1.
+     - None: no stop logic is built.
+   * - V3
+     - ``OFFSET_ERROR`` has no fixed bound from its R beat: the extractor
+       stalls on tags or ``rd_arready``, so a stop could come about 100
+       cycles late, or never while AR is held.
+     - high
+     - As V2.
+     - None.
+   * - V4
+     - The failing batch cannot be found: a byte-line error carries no
+       batch, and batches N and N+1 both finish before the driver reacts.
+     - high
+     - As V2.
+     - None.
+   * - V5
+     - Spare flops fail the own checks: the gated-flop check stops on a flop
+       with no clock from ``clk`` or ``ctrl_clk``, and the scan check fails on
+       scan flops that no chain reaches, so ``make signoff`` would fail on
+       revision 1.
+     - high
+     - Spare cells carry the prefix ``spare_``. The checks that count flops
+       report spare flops as their own figure and still fail on an
+       unclocked or off-chain flop without the prefix.
+     - ``make check-scripts-fail``: each changed check fails on a planted
+       flop without the prefix and passes with it. Their figures on layout
+       runs 5, 6 and 8 are unchanged, with 0 spare flops.
+   * - V6
+     - CI already took 2,083 s against its 20-minute aim before the
+       revision's function checks were added.
+     - medium
+     - The revision's parts run beside the others.
+     - ``.ci/run`` with an empty HOME in a clean clone, its time in the
+       README.

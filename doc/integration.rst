@@ -477,11 +477,40 @@ those listed in section Views. The written constraints carry the grade's
 periods, port delays and fabric lag, and the timing models hold the grade's
 clock tree delay.
 
+Revision 1
+----------
+
+``gather_engine_rev1`` is revision 1 of the 1.067 GHz block (layout run 9,
+views in ``views/rev1/``). Its ports, pins, outline, macros and clock tree are
+those of the ECO build, and its views replace those of ``views/`` one for
+one. For software it changes two things (*Interface*, sections Registers
+and Revisions):
+
+- ``ID`` reads 0x47450101. Revision 0 reads 0x47450100, and bits 7:0 give
+  the revision.
+- A write of 1s to ``STATUS`` bits 4:1 clears them at one ``clk`` edge, one
+  cycle after ``csr_bvalid`` rises, and an event at that edge or any other
+  sets its bit. A driver may clear ``BATCH_DONE`` while batches run and
+  rely on the next batch's bit and interrupt. On revision 0 an event that
+  sets its bit at the clear's edge is lost, so a driver there clears
+  ``STATUS`` only with ``STATUS.IDLE`` at 1, or reads ``BATCHES`` after each
+  clear to find a batch that finished meanwhile.
+
+Revision 1 also carries 24 clusters of spare cells for later metal-only
+changes, spread over the standard-cell area so that every point of it lies
+within 37.4 um of one. Each cluster holds two INVx1, two BUFx2, two NAND2x1,
+two NOR2x1, an AOI21x1, an OAI21x1 and two SDFHx1 (RVT), with every input and
+the flops' clock tied low by the cluster's TIELOx1. The instances are named
+``spare_c00_*`` to ``spare_c23_*``, are dont_touch and lie on no scan chain.
+``views/rev1/spare_cells.txt`` lists every one with its cell and place.
+
+The new register lengthens scan chain 0 to 795 flops, so that it returns the
+complement of what was shifted in. The other chains are as listed in section
+Scan, and a full load still takes 795 shift cycles.
+
 Known limits
 ------------
 
-- The 1.2 GHz grade is not signed off until a whole run of its sign-off
-  configuration passes.
 - The SRAMs have typical timing and power views only. Every figure and model
   arc through a macro rests on them and is an estimate, with the macros'
   delays derated by 10% in every mode.

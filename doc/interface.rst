@@ -328,8 +328,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x47450100
-     - Block and version
+     - see fields
+     - 31:8 block (0x474501), 7:0 revision (0 or 1, see Revisions)
    * - 0x004
      - ``CAPABILITY``
      - RO
@@ -405,8 +405,44 @@ waiting at the output.
 ``READ_ERROR`` is set by a read response of 2 or 3. ``OFFSET_ERROR`` is set by
 a row whose end offset is below its start offset. ``FRAME_ERROR`` is set by a
 batch cut at 1,024 row IDs. ``BATCH_DONE`` is set when a batch's last view
-beat is accepted. A 1 written to one of these bits clears it; an event in the
-same cycle as the clear wins.
+beat is accepted. Each bit is set at a fixed ``clk`` edge after its cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Set at
+   * - ``READ_ERROR``
+     - the first edge after the one at which the read response of 2 or 3 is
+       accepted, for offset and byte lines alike
+   * - ``OFFSET_ERROR``
+     - the seventh edge after the one at which the offset line that
+       completes the row is accepted, when that line meets no contention,
+       and later otherwise. For a row whose offsets lie in two lines this
+       is the later of the two.
+   * - ``FRAME_ERROR``
+     - the second edge after the one at which the beat that brings the
+       batch to 1,024 row IDs without TLAST is accepted
+   * - ``BATCH_DONE``
+     - the first edge after the one at which the batch's last view beat is
+       accepted
+
+A ``STATUS`` read returns bits 4:1 as they stood before the ``ctrl_clk`` edge
+at which its address is accepted.
+
+A 1 written to one of these bits clears it at exactly one rising edge of
+``clk``: the first after the ``ctrl_clk`` edge at which the write's
+``csr_bvalid`` rises, that is, one ``clk`` cycle after ``csr_bvalid`` goes to 1.
+An event that sets its bit at that same edge wins, so the bit reads 1 after
+it. An event at any other edge sets its bit, so no event is lost. A write is
+taken at the earliest one ``ctrl_clk`` cycle after both valids are seen, and
+not while a response waits, so two writes complete at least three
+``ctrl_clk`` cycles apart and two clears never meet. ``csr_irq`` takes the
+bits' new value at the first rising edge of ``ctrl_clk`` after the ``clk``
+edge at which they change.
+
+Revision 0 applied a clear at that edge and at the next one, so an event
+that set its bit at the first edge was cleared again at the second and lost.
 
 Scan (``scan_``)
 ----------------
@@ -571,6 +607,29 @@ the one-cycle reset of every register, with margin. Because ``rst_n`` drops
 every outstanding read, it may be asserted with the fabric running only after
 software has cleared ``CONTROL.ENABLE`` and read ``STATUS.IDLE`` as 1, or
 together with the fabric's own reset.
+
+Revisions
+---------
+
+The revision reads in ``ID`` bits 7:0. Revision 1 changes only the ``STATUS``
+clear and the ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - ``STATUS`` clear
+     - Built as (sign-off level)
+   * - 0
+     - 0x47450100
+     - at two ``clk`` edges, an event at the first lost
+     - ``gather_engine`` and ``gather_engine_eco`` (1.067 GHz, release 1.0),
+       ``gather_engine_9600`` (1.2 GHz, release 1.1)
+   * - 1
+     - 0x47450101
+     - at one ``clk`` edge, no event lost
+     - ``gather_engine_rev1`` (1.067 GHz, release 1.2)
 
 Parameter
 ---------

@@ -706,3 +706,125 @@ folder through the functional mode's variables, so that the constraints take
 the grade's numbers and the fabric lag of its layout. Its design file runs
 the same bench runs with clocks of 0.833 and 1.666 ns. Every simulation of
 the bench in the project's checks takes the grade's period from make.
+
+Revision 1
+----------
+
+Revision 1 is the 1.067 GHz product with one defect of the released RTL
+fixed. It is built as the sign-off level ``gather_engine_rev1`` and released
+as 1.2. The 1.2 GHz grade stays at revision 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Level (sign-off configuration)
+     - Revision
+     - Build
+   * - 1.0
+     - ``gather_engine``, ``gather_engine_eco``
+     - 0
+     - the 1.067 GHz base, and the late kit update as an ECO on its routed
+       database (layout runs 5 and 6)
+   * - 1.1
+     - ``gather_engine_9600``
+     - 0
+     - the same RTL at 1.2 GHz on the updated kit (layout run 8)
+   * - 1.2
+     - ``gather_engine_rev1``
+     - 1
+     - a functional ECO on the routed database of layout run 6, with spare
+       cells (layout run 9)
+
+The defect
+~~~~~~~~~~
+
+``csr_block`` registers the ``STATUS`` clear on ``ctrl_clk``, so
+``status_clear`` stands for two ``clk`` cycles, and revision 0 of
+``engine_control`` applies it at both ``clk`` edges. An event that sets its
+bit at the first edge is cleared again at the second. With an R beat of
+response 2 taken at edge e0, ``READ_ERROR`` sets at e1, and a clear still
+present at e2 clears it: ``STATUS`` reads 0 and ``csr_irq`` falls with no bit
+behind it. A driver that clears ``BATCH_DONE`` of batch N in the cycle in
+which batch N+1 finishes then waits for an interrupt that never comes. The
+bench of revision 0 clears ``STATUS`` only with the engine idle, so none of
+its runs meets the case.
+
+The fix
+~~~~~~~
+
+``engine_control`` gets one ``clk`` register, ``clear_applied``, which holds
+whether a clear was present at the previous edge, and the clear reaches
+``status_events`` only while it is 0. A clear thus takes effect at the first
+``clk`` edge after the ``ctrl_clk`` edge that raises ``csr_bvalid``. Two
+clears never come in consecutive ``ctrl_clk`` cycles, because two writes
+complete at least three cycles apart, so the register never hides a clear.
+``ID`` reads 0x47450101, the revision in bits 7:0. Nothing else changes at the
+ports or registers (*Interface*, sections Registers and Revisions).
+
+The ECO
+~~~~~~~
+
+Release 1.0 is frozen: its RTL, bench, model and scripts stay as they are, so
+that make still rebuilds layout runs 5 and 6, and the locked bench and model
+stay equal to their locked copies. The RTL, model and bench changes are
+patches in ``eco/rev1/``, which ``make rev1-source`` applies to a copy in
+``build/rev1/source``. The patched RTL is synthesized with the base's script,
+constraints and don't-use list at 0.937 ns. That list already holds every cell
+that the kit update bans, so the new logic needs no replacement.
+
+Synthesis builds unchanged logic differently from run to run, so the patch
+takes only the registers whose next state the RTL change touches
+(``eco/rev1/registers.txt``): ``status_events``, ``clear_applied`` and bit 0
+of ``csr_rdata``. ``scripts/eco_patch.py`` gives every net of the patched
+netlist and of the database a structural value (registers, ports and
+constants as leaves, buffers passed through, inverters as a parity, every
+other gate as its function over sorted like inputs). From each listed
+register's D pin it copies the gates of the patched netlist backwards and
+stops at every net whose value the database already carries, with an
+inverter where it carries only the complement. The layout stage
+(``flow/rev1_patch.tcl``) then works on a copy of run 6's database:
+
+#. The new register becomes the scan twin of its synthesized flop, on the
+   clock leaf and scan enable of a changed register on the same clock, and
+   joins that register's chain right after it.
+#. The copied gates are created beside the register that they feed, each
+   input on the nearest net that carries its value. A changed register takes
+   its new next state at the head of the buffers ahead of its D pin, so that
+   the hold buffers stay in the path.
+#. Gates that then drive nothing are swept, from the old next-state nets
+   backwards.
+#. The spare cells are added, every other cell is locked, and the
+   detailed placer places the new cells. Only the nets whose pins changed are
+   routed again, by the incremental global router and the detailed router.
+#. A last stage fills the rows, extracts with the kit update's rules and
+   writes the database, DEF, SPEF and, by KLayout, the GDS.
+
+The functional change may add, remove, resize or move at most 0.1% of the
+instances, counted by the layout stage, which stops above it, and the whole
+change, spare cells included, at most 0.6%, a goal of the sign-off
+configuration. The new register keeps full scan, and one more flop on a
+chain of 766 keeps the chains within their balance (longest 795 against a
+mean of about 766).
+
+Spare cells
+~~~~~~~~~~~
+
+Because the revision changes base layers anyway, it places spare cells for
+later metal-only changes. Each cluster holds two INVx1, two BUFx2, two
+NAND2x1, two NOR2x1, one AOI21x1, one OAI21x1 and two SDFHx1, all RVT and
+allowed by the kit update, and one TIELOx1 that ties every input and the
+flops' clock, data, scan-in and scan-enable pins low. The clusters stand on a
+grid over the core, moved off the macros to the nearest free point, and the
+grid is made finer until every point of the standard-cell area lies within
+40 um of a cluster. Every spare instance is named ``spare_``, is dont_touch
+and lies on no scan chain. The own checks that count flops report spare flops
+as a figure of their own and still fail on a flop without the prefix that
+no clock or chain reaches. The hand-off lists every spare cell with its type
+and place.
+
+On layout run 9 the first grid of 6 x 4 sufficed: 24 clusters of 13 cells,
+312 cells with 48 spare flops (0.40% of the start's 78,066 instances), and
+the farthest point of the standard-cell area 37.4 um from a cluster. The
+functional change was 21 cells added and 7 swept (0.036%), and the whole
+change 0.436% (*Runs*, run 9).
