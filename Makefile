@@ -170,6 +170,10 @@ equivalence-placed: $(LAYOUT)/2_place.v $(SYNTH)/$(TOP).v
 doc/layout.png: $(FINAL)/$(TOP).png
 	convert $< -resize 50% -colors 64 $@
 
+# revision 1's, from its final database
+doc/layout_rev1.png: build/rev1/final/$(TOP).png
+	convert $< -resize 50% -colors 64 $@
+
 # the 1.2 GHz grade's, from its ECO database
 doc/layout_9600.png: build/9600/eco/$(TOP).png
 	convert $< -resize 50% -colors 64 $@

@@ -5,7 +5,8 @@ Each row is one run of the layout flow on the full design, at 0.937 ns up to
 run 6 and at 0.833 ns (the 1.2 GHz grade, on the kit update's RC) from run 7.
 Slacks are at SS for setup and at FF for hold, in ps. Area is the
 standard-cell and macro area in um2. A run with a record of its own is named
-in the last column. Run 5 rebuilt from an empty build folder at commit b46ea06 matched
+in the last column. Run 9 is revision 1, a functional ECO on run 6's routed database, timed
+with the kit update's extraction rules. Run 5 rebuilt from an empty build folder at commit b46ea06 matched
 its DEF line for line, and is the base of the ECO. Run 6 is timed with the kit update's
 extraction rules (wire capacitance raised by 12% on M1 to M4 and 6% on M5 to M7). With the
 grades' shared constraint text and flow settings (commit 5a255dd), run 5 again rebuilt to the
@@ -137,3 +138,13 @@ folder's builds).
      - 0
      - n/a
      - ``r08_grade_9600.rst``
+   * - 9 (revision 1, ECO of run 6)
+     - 52c1148 with ``eco/rev1`` patches, flow at 4d12bd2
+     - functional ECO, extracted with the kit update's rules
+     - +28.2
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - n/a
+     - ``r09_rev1.rst``
