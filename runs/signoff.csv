@@ -63,3 +63,25 @@ gather_engine_eco,setup_slack_ns,0.041795
 gather_engine_eco,synth_cells,62044
 gather_engine_eco,timed_endpoints,85496
 gather_engine_eco,wire_length_um,881383
+gather_engine_rev1,bench_cycles,23772
+gather_engine_rev1,bench_idle_end_ns,3209
+gather_engine_rev1,bench_idle_start_ns,389
+gather_engine_rev1,bench_read_tags,48
+gather_engine_rev1,bench_rows_per_kcycle,242
+gather_engine_rev1,bench_steady_end_ns,18251
+gather_engine_rev1,bench_steady_start_ns,6369
+gather_engine_rev1,cell_area_um2,13212.8
+gather_engine_rev1,core_area_um2,58772.7
+gather_engine_rev1,die_area_um2,60915.6
+gather_engine_rev1,excepted_endpoints,16
+gather_engine_rev1,exceptions,6
+gather_engine_rev1,hold_slack_ns,0.008158
+gather_engine_rev1,max_delays_ns,0.937
+gather_engine_rev1,period_ns,0.937
+gather_engine_rev1,power_mw,105.762
+gather_engine_rev1,rev1_changed_cells_pct,0.435607
+gather_engine_rev1,rows_per_kcycle_at_64_tags,322.667
+gather_engine_rev1,setup_slack_ns,0.041026
+gather_engine_rev1,synth_cells,61844
+gather_engine_rev1,timed_endpoints,85500
+gather_engine_rev1,wire_length_um,881842
