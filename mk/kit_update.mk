@@ -12,10 +12,13 @@ KIT_CAPACITANCE := M1-M4=1.12 M5-M7=1.06
 
 kit-update: $(KIT_UPDATE)
 
+# Each derivation writes a new copy and keeps the old file, date included, where the content is
+# the same, so that a fresh checkout of an existing build folder redoes no stage that reads it.
 $(KIT)/banned_cells.txt: scripts/kit_update/banned_cells.py $(KIT_LIBERTY)
 	@mkdir -p $(@D)
 	@echo "python3 $< $@ ($(words $(KIT_LIBERTY)) Liberty files of $(PLATFORM_DIR)/lib/NLDM)"
-	@python3 $< $@ $(KIT_LIBERTY)
+	@python3 $< $@.new $(KIT_LIBERTY)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # the set_wire_rc factors follow the routing layers that the flow's setup gives each net class
 $(KIT)/rcx_update.rules $(KIT)/layer_rc_update.tcl &: scripts/kit_update/scale_rc.py $(KIT_RULES) $(KIT_LAYER_RC) \
@@ -23,7 +26,9 @@ $(KIT)/rcx_update.rules $(KIT)/layer_rc_update.tcl &: scripts/kit_update/scale_r
 	@mkdir -p $(@D)
 	python3 $< --lef $(KIT_TECH_LEF) --rules $(KIT_RULES) --layer-rc $(KIT_LAYER_RC) \
 		$(addprefix --scale ,$(KIT_CAPACITANCE)) --routing flow/setup.tcl \
-		--rules-out $(KIT)/rcx_update.rules --layer-rc-out $(KIT)/layer_rc_update.tcl
+		--rules-out $(KIT)/rcx_update.rules.new --layer-rc-out $(KIT)/layer_rc_update.tcl.new
+	@for f in $(KIT)/rcx_update.rules $(KIT)/layer_rc_update.tcl; do \
+		if cmp -s $$f.new $$f; then rm $$f.new; else mv $$f.new $$f; fi; done
 
 # $(call time_with_rules,DATABASE,RULES,NAME): extraction and timing of a routed database,
 # run each time, so that a report never rests on an older layout than the one named
