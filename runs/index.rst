@@ -13,7 +13,7 @@ grades' shared constraint text and flow settings (commit 5a255dd), run 5 again r
 same synthesized netlist and DEF byte for byte, and run 6 to the same DEF. ``make signoff`` in
 clean clones of commits 8408558 and 8d32a48, each from an empty build folder, rebuilt runs 5, 6
 and 8 to the same synthesized netlists and DEFs byte for byte (SHA-1 compared with the project
-folder's builds).
+folder's builds), and in a clean clone of commit 50ed801 runs 5, 6, 8 and 9 likewise.
 
 .. list-table::
    :header-rows: 1
