@@ -96,12 +96,6 @@ run_check {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
 
-    # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would hide
-    # every gated register. The clock path's delays don't depend on it, so the case is lifted.
-    if {$mode eq "shift"} {
-        unset_case_analysis [get_ports scan_en]
-    }
-
     # register and macro clock pins, which leave out the integrated clock gates
     set sinks [all_registers -clock_pins]
     set owner {}

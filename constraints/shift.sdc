@@ -22,9 +22,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
 
-# shift mode: every flop takes its scan input, and the clock gates are held open by their test enable
-set_case_analysis 1 [get_ports scan_en]
-
 # tester side of every port
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -33,12 +30,14 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set control [at_mean_arrival ctrl_clk]
 
-# every port at 40% of the shift period, on the clock of its interface
+# Every port at 40% of the shift period, on the clock of its interface. scan_en is one of the core's
+# inputs and no constant, so that its tree to the flops' SE pins and the clock gates' test
+# enables is timed for setup and hold, and the clock passes every gate to its registers.
 set control_inputs [get_ports -filter "direction == input" csr_*]
 set control_outputs [get_ports -filter "direction == output" csr_*]
 set core_inputs {}
 foreach port [get_ports -filter "direction == input" *] {
-    if {[get_full_name $port] ni {clk ctrl_clk rst_n ctrl_rst_n scan_en} && $port ni $control_inputs} {
+    if {[get_full_name $port] ni {clk ctrl_clk rst_n ctrl_rst_n} && $port ni $control_inputs} {
         lappend core_inputs $port
     }
 }

@@ -8,8 +8,7 @@ foreach corner {ss ff} {
     read_spef -corner $corner $::env(FINAL_DIR)/gather_engine.spef
 }
 
-# Clock gates see SE at 1 here and pass no edge in this timer, so their flops drop out of
-# these figures. Sign-off times them.
+# shift mode at SS and FF, scan_en timed as an input
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
