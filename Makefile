@@ -1,14 +1,27 @@
 TOP := gather_engine
 THREADS ?= 8
 
-# The grade: 1067, the 1.067 GHz base (clk 0.937 ns), in build/; or 9600, the 1.2 GHz grade for
-# LPDDR5X-9600 (clk 0.833 ns), on the late kit update, in build/9600/. Its targets are those of the
-# base with -9600 appended (make gds-9600), or GRADE=9600 with the base's target.
+# The grade: 1067, the 1.067 GHz grade (clk 0.937 ns), or 9600, the 1.2 GHz grade for LPDDR5X-9600
+# (clk 0.833 ns). The revision: 0 is the frozen design, the 1.067 GHz base in build/, from which the
+# late kit update's ECO was taken; 2 is the current design, built from a copy of the sources with
+# the revisions' patches (make rev2-source) and laid out on the kit update from the start, the
+# 1.067 GHz grade in build/rev2 and the 1.2 GHz grade in build/9600. Targets of the current design
+# carry -rev2 or -9600 (make gds-rev2, make gds-9600).
 GRADE ?= 1067
 ifeq ($(GRADE),1067)
+REVISION ?= 0
+else
+override REVISION := 2
+endif
+ifeq ($(REVISION),0)
 GRADE_BUILD := build
+LEVEL :=
+else ifeq ($(GRADE),1067)
+GRADE_BUILD := build/rev2
+LEVEL := rev2
 else
 GRADE_BUILD := build/$(GRADE)
+LEVEL := $(GRADE)
 endif
 SYNTH := $(GRADE_BUILD)/synth
 LAYOUT := $(GRADE_BUILD)/layout
@@ -33,10 +46,16 @@ LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
 CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-RTL := rtl/gather_pkg.sv $(filter-out rtl/gather_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_NAMES := rtl/gather_pkg.sv $(filter-out rtl/gather_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+REV2_SOURCE := build/source_rev2
+ifeq ($(REVISION),0)
+RTL := $(RTL_NAMES)
+else
+RTL := $(addprefix $(REV2_SOURCE)/,$(RTL_NAMES))
+endif
 SDC := constraints/func.sdc
 
-export TOP THREADS GRADE PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS
+export TOP THREADS GRADE REVISION PLATFORM_DIR SLOW_LIBS FAST_LIBS MACRO_LIBS
 export KIT_DIR = $(CURDIR)/build/kit
 export RTL_FILES = $(RTL)
 export SDC_FILE = $(CURDIR)/$(SDC)
@@ -67,7 +86,7 @@ shift-timing: $(FINAL)/shift.log
 # a hash of the stage's files and of the stamp before it, and is rewritten only when that differs.
 # Every layout stage reads the grade's settings and, for a grade on the kit update, its files.
 GRADE_FLOW := flow/setup.tcl flow/grade_$(GRADE).tcl
-ifeq ($(GRADE),1067)
+ifeq ($(REVISION),0)
 GRADE_KIT :=
 else
 GRADE_KIT := build/kit/banned_cells.txt build/kit/layer_rc_update.tcl build/kit/rcx_update.rules
@@ -83,11 +102,11 @@ INPUTS_gds := scripts/def_to_gds.py $(STAMPS)/final.sha
 
 $(STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(INPUTS_$*) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(INPUTS_$*) | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(STAMPS)/dont_use.sha: | $(GRADE_KIT)
-$(STAMPS)/synth.sha: | $(STAMPS)/dont_use.sha
+$(STAMPS)/synth.sha: | $(STAMPS)/dont_use.sha $(if $(LEVEL),$(REV2_SOURCE)/applied)
 $(STAMPS)/floorplan.sha: | $(STAMPS)/synth.sha
 $(STAMPS)/place.sha: | $(STAMPS)/floorplan.sha
 $(STAMPS)/cts.sha: | $(STAMPS)/place.sha
@@ -170,15 +189,18 @@ equivalence-placed: $(LAYOUT)/2_place.v $(SYNTH)/$(TOP).v
 doc/layout.png: $(FINAL)/$(TOP).png
 	convert $< -resize 50% -colors 64 $@
 
-# revision 1's, from its final database
-doc/layout_rev1.png: build/rev1/final/$(TOP).png
+# revision 2's, from the ECO databases of its two grades
+doc/layout_rev2.png: build/rev2/eco/$(TOP).png
 	convert $< -resize 50% -colors 64 $@
 
-# the 1.2 GHz grade's, from its ECO database
 doc/layout_9600.png: build/9600/eco/$(TOP).png
 	convert $< -resize 50% -colors 64 $@
 
-# the 1.2 GHz grade's targets: make gds-9600 is make GRADE=9600 gds
+# the current design's targets: make gds-rev2 is make REVISION=2 gds, make gds-9600 is
+# make GRADE=9600 gds
+%-rev2:
+	$(MAKE) REVISION=2 $*
+
 %-9600:
 	$(MAKE) GRADE=9600 $*
 
@@ -186,23 +208,23 @@ doc/layout_9600.png: build/9600/eco/$(TOP).png
 ci:
 	THREADS=2 scripts/ci.sh
 
-# All four levels from the committed files: the 1.067 GHz base, the late kit update's ECO on a
-# copy of it, the 1.2 GHz grade, and revision 1 on a copy of the ECO. Each is built, signed off
-# with its figures recorded and checked by the project's own checks, and the levels run side by
-# side once the kit update's files exist. SIGNOFF_JOBS sets each sign-off run's parallel jobs.
-# At most SIGNOFF_SLOTS sign-off runs go at once (scripts/signoff_slot.sh): each run's
-# controller holds up to 9 GB, and three runs of five jobs each with their tools reached 45 GB
-# and lost one run to the out-of-memory killer on a 47 GB machine. The third and fourth levels'
-# sign-off runs wait for a slot.
+# All four levels from the committed files: the 1.067 GHz base and the late kit update's ECO on a
+# copy of it (revision 0), and revision 2 in both grades. Each is built, signed off with its
+# figures recorded and checked by the project's own checks, and the levels run side by side once
+# the kit update's files and revision 2's sources exist. SIGNOFF_JOBS sets each sign-off run's
+# parallel jobs. At most SIGNOFF_SLOTS sign-off runs go at once (scripts/signoff_slot.sh): each
+# run's controller holds up to 9 GB, and three runs of five jobs each with their tools reached
+# 45 GB and lost one run to the out-of-memory killer on a 47 GB machine. The third and fourth
+# levels' sign-off runs wait for a slot.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_SLOTS ?= 2
 SIGNOFF_RUN = SIGNOFF_SLOTS=$(SIGNOFF_SLOTS) scripts/signoff_slot.sh build/signoff/slots signoff run
-LEVELS := level-base level-eco level-9600 level-rev1
+LEVELS := level-base level-eco level-rev2 level-9600
 .PHONY: $(LEVELS)
 
 signoff:
 	@start=$$(date +%s); \
-	$(MAKE) kit-update && $(MAKE) -k -j 4 $(LEVELS); status=$$?; \
+	$(MAKE) kit-update rev2-source && $(MAKE) -k -j 4 $(LEVELS); status=$$?; \
 	echo "make signoff: all levels in $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 level-base: gds
@@ -217,29 +239,28 @@ level-eco: level-eco-build
 	$(MAKE) -k checks-eco || status=1; \
 	exit $$status
 
-level-9600:
+.PHONY: level-eco-build
+level-eco-build: gds
+	$(MAKE) eco handoff
+
+# The current design's levels hold their pins and outline to the base's, so they wait for it.
+level-rev2: gds
+	status=0; \
+	$(MAKE) REVISION=2 gds eco handoff || exit 1; \
+	$(SIGNOFF_RUN) signoff/gather_engine_rev2.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/gather_engine_rev2 || status=1; \
+	$(MAKE) -k REVISION=2 checks || status=1; \
+	exit $$status
+
+level-9600: gds
 	status=0; \
 	$(MAKE) GRADE=9600 gds eco handoff || exit 1; \
 	$(SIGNOFF_RUN) signoff/gather_engine_9600.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/gather_engine_9600 || status=1; \
 	$(MAKE) -k GRADE=9600 checks || status=1; \
 	exit $$status
 
-# Revision 1 builds on the ECO's database, so it starts once the ECO's layout and views are
-# built, and no two builds read the same stamps at once.
-level-rev1: level-eco-build
-	status=0; \
-	$(MAKE) rev1 rev1-handoff || exit 1; \
-	$(SIGNOFF_RUN) signoff/gather_engine_rev1.toml -j $(SIGNOFF_JOBS) --record --out build/signoff/gather_engine_rev1 || status=1; \
-	$(MAKE) -k checks-rev1 || status=1; \
-	exit $$status
-
-.PHONY: level-eco-build
-level-eco-build: gds
-	$(MAKE) eco handoff
-
 # the release runs of the four configurations, side by side (at most SIGNOFF_SLOTS at once),
 # once make signoff has passed
-RELEASES := release-base release-eco release-9600 release-rev1
+RELEASES := release-base release-eco release-rev2 release-9600
 .PHONY: $(RELEASES)
 
 release:
@@ -251,11 +272,11 @@ release-base:
 release-eco:
 	$(SIGNOFF_RUN) signoff/gather_engine_eco.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/gather_engine_eco_release
 
+release-rev2:
+	$(SIGNOFF_RUN) signoff/gather_engine_rev2.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/gather_engine_rev2_release
+
 release-9600:
 	$(SIGNOFF_RUN) signoff/gather_engine_9600.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/gather_engine_9600_release
-
-release-rev1:
-	$(SIGNOFF_RUN) signoff/gather_engine_rev1.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/gather_engine_rev1_release
 
 clean:
 	rm -rf $(SYNTH) $(LAYOUT) $(FINAL) $(STAMPS) $(GRADE_BUILD)/equivalence $(GRADE_BUILD)/equivalence_placed

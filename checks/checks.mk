@@ -8,21 +8,23 @@ FINAL_NETLIST := $(CHECKS)/$(TOP)_final.v
 BANNED_DESIGN ?= $(FINAL_DEF)
 SCAN_DEF ?= $(FINAL_DEF)
 
-# A grade on the late kit update is checked with its own extraction, which the flow makes with
+# Revision 2, on the late kit update, is checked with its own extraction, which the flow makes with
 # the update's rules, against the update's list of banned cells, and with its outline and pins
 # held to the base's.
-ifeq ($(GRADE),1067)
+ifeq ($(REVISION),0)
 FINAL_DEF := $(FINAL)/$(TOP).def
 SPEF ?=
 BANNED_LIST ?=
 BASE_DEF ?=
 DESIGN_FILE := design.json
+BENCH_FILES := model/gather_model.sv tb/batch_check.sv tb/gather_engine_tb.sv
 else
 FINAL_DEF := $(GRADE_BUILD)/eco/$(TOP).def
 SPEF ?= $(GRADE_BUILD)/eco/$(TOP).spef
 BANNED_LIST ?= build/kit/banned_cells.txt
 BASE_DEF ?= build/final/$(TOP).def
-DESIGN_FILE := designs/$(TOP)_$(GRADE).json
+DESIGN_FILE := designs/$(TOP)_$(LEVEL).json
+BENCH_FILES := $(addprefix $(REV2_SOURCE)/,model/gather_model.sv tb/batch_check.sv tb/gather_engine_tb.sv)
 endif
 
 # the bench's clk period, from the grade's design file
@@ -118,7 +120,6 @@ check-reset: $(CELL_MODELS)/cells.f
 	test $$failed -eq 0
 
 # the bench's idle and workload runs on the final netlist, each dumping its own window
-BENCH_FILES := model/gather_model.sv tb/batch_check.sv tb/gather_engine_tb.sv
 POWER_SPEF := $(or $(SPEF),$(FINAL)/$(TOP).spef)
 
 # The simulator ends the dump with every net unknown and a last stamp at the end of the run,

@@ -1,22 +1,22 @@
 {
   "top": "gather_engine",
   "files": [
-    "rtl/gather_pkg.sv",
-    "rtl/sram_256x128.sv",
-    "rtl/sram_64x256.sv",
-    "rtl/clock_gate.sv",
-    "rtl/reset_sync.sv",
-    "rtl/sorting_network.sv",
-    "rtl/block_merger.sv",
-    "rtl/batch_sorter.sv",
-    "rtl/offset_fetcher.sv",
-    "rtl/byte_fetcher.sv",
-    "rtl/byte_rotator.sv",
-    "rtl/compactor.sv",
-    "rtl/reorder_buffer.sv",
-    "rtl/csr_block.sv",
-    "rtl/engine_control.sv",
-    "rtl/gather_engine.sv"
+    "build/source_rev2/rtl/gather_pkg.sv",
+    "build/source_rev2/rtl/sram_256x128.sv",
+    "build/source_rev2/rtl/sram_64x256.sv",
+    "build/source_rev2/rtl/clock_gate.sv",
+    "build/source_rev2/rtl/reset_sync.sv",
+    "build/source_rev2/rtl/sorting_network.sv",
+    "build/source_rev2/rtl/block_merger.sv",
+    "build/source_rev2/rtl/batch_sorter.sv",
+    "build/source_rev2/rtl/offset_fetcher.sv",
+    "build/source_rev2/rtl/byte_fetcher.sv",
+    "build/source_rev2/rtl/byte_rotator.sv",
+    "build/source_rev2/rtl/compactor.sv",
+    "build/source_rev2/rtl/reorder_buffer.sv",
+    "build/source_rev2/rtl/csr_block.sv",
+    "build/source_rev2/rtl/engine_control.sv",
+    "build/source_rev2/rtl/gather_engine.sv"
   ],
   "inc": [],
   "clocks": [
@@ -46,9 +46,9 @@
   "bench": {
     "top": "gather_engine_tb",
     "files": [
-      "model/gather_model.sv",
-      "tb/batch_check.sv",
-      "tb/gather_engine_tb.sv"
+      "build/source_rev2/model/gather_model.sv",
+      "build/source_rev2/tb/batch_check.sv",
+      "build/source_rev2/tb/gather_engine_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -65,11 +65,12 @@
       "+test=reset_both",
       "+test=reset_min",
       "+test=latency",
-      "+test=idle"
+      "+test=idle",
+      "+test=status_clear"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": "model/gather_model.sv",
+  "model": "build/source_rev2/model/gather_model.sv",
   "macros": [
     "fakeram_256x128",
     "fakeram7_64x256"

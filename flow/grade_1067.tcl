@@ -15,3 +15,18 @@ set grade_m5_width 0.12
 set grade_m8_width 1.6
 set grade_m8_pitch 10.8
 set grade_sram_m5_pitch 5.4
+
+# Revision 2 is laid out on the late kit update from the start, as the 1.2 GHz grade is, and in
+# the base's die, so that every pin stays where the base has it. Its first layout with the base's
+# grid drew 16.8 mV on VSS in the flow's analysis (2.67% against 2.5%), so it takes the 1.2 GHz
+# grade's grid inside the block, which took that grade from 2.64% to 1.21% with the same M9
+# straps, supply pins and feed points.
+if {[info exists ::env(REVISION)] && $::env(REVISION) eq "2"} {
+    set grade_layer_rc $::env(KIT_DIR)/layer_rc_update.tcl
+    set grade_rcx_rules $::env(KIT_DIR)/rcx_update.rules
+    set grade_core {sites 5311 rows 759}
+    set grade_m5_pitch 5.4
+    set grade_m8_width 2.0
+    set grade_m8_pitch 6.0
+    set grade_sram_m5_pitch 2.7
+}

@@ -1,5 +1,5 @@
-# sources and committed folder of each grade
-ifeq ($(GRADE),1067)
+# sources and committed folder of each level
+ifeq ($(REVISION),0)
 HANDOFF := build/handoff
 HANDOFF_DB ?= build/eco/$(TOP).odb
 HANDOFF_ORIGIN ?= make handoff from the ECO database
@@ -7,8 +7,8 @@ HANDOFF_VIEWS := views
 else
 HANDOFF := $(GRADE_BUILD)/handoff
 HANDOFF_DB ?= $(GRADE_BUILD)/eco/$(TOP).odb
-HANDOFF_ORIGIN ?= make handoff-$(GRADE) from the ECO database of grade $(GRADE)
-HANDOFF_VIEWS := views/$(GRADE)
+HANDOFF_ORIGIN ?= make handoff-$(LEVEL) from the ECO database of revision 2, grade $(GRADE)
+HANDOFF_VIEWS := views/$(LEVEL)
 endif
 HANDOFF_GDS ?= $(HANDOFF_DB:.odb=.gds)
 HANDOFF_RULES ?= build/kit/rcx_update.rules

@@ -69,18 +69,22 @@ early_checks() {
     signoff_checks "$1" -j "$THREADS" --early "$2" --out "$3"
 }
 
-# Every make of the base and of revision 1 rewrites the base's stamps (build/stamps), so these
-# makes go one after another. The early checks are the longest part of each flow, so they start
-# as soon as their input is placed or synthesized, and revision 1 is synthesized right after the
-# base is placed.
+# The early checks are the longest part of each flow, so they start as soon as their input is
+# placed. Each level builds in a folder and with stamps of its own, so the three flows go side by
+# side.
 base_flow() {
     part place make place THREADS="$THREADS"
     part early early_checks signoff/gather_engine.toml build/layout/2_place.def build/signoff/ci_early &
-    part rev1_synth make rev1-synth THREADS="$THREADS"
-    part rev1_early early_checks signoff/gather_engine_rev1.toml build/rev1/synth/gather_engine.v build/signoff/ci_early_rev1 &
     part equivalence make equivalence-placed THREADS="$THREADS"
-    part rev1_equivalence make rev1-equivalence THREADS="$THREADS"
     part floorplan make check-floorplan THREADS="$THREADS"
+    wait
+}
+
+rev2_flow() {
+    part place_rev2 make place-rev2 THREADS="$THREADS"
+    part early_rev2 early_checks signoff/gather_engine_rev2.toml build/rev2/layout/2_place.def build/signoff/ci_early_rev2 &
+    part equivalence_rev2 make equivalence-placed-rev2 THREADS="$THREADS"
+    part floorplan_rev2 make check-floorplan-rev2 THREADS="$THREADS"
     wait
 }
 
@@ -92,31 +96,32 @@ grade_9600() {
     wait
 }
 
-# the function checks need the patched sources
-rev1_function_checks() {
-    if ! grep -q ': passed in' "$LOGS/rev1_source.result"; then
-        echo "the patches of revision 1 did not apply"
+# the function checks of revision 2 need its patched sources
+rev2_function_checks() {
+    if ! grep -q ': passed in' "$LOGS/rev2_source.result"; then
+        echo "the patches of revision 2 did not apply"
         return 1
     fi
-    function_checks signoff/gather_engine_rev1.toml rev1_function
+    function_checks signoff/gather_engine_rev2.toml rev2_function
 }
 
-# The 1.2 GHz grade builds on the late kit update, and revision 1's sign-off configuration names
-# its extraction rules, so the kit's files are made first.
+# Both grades of revision 2 build on the late kit update from their patched sources, so the
+# kit's files and the sources are made first.
 part kit_update make kit-update
-part rev1_source make rev1-source
+part rev2_source make rev2-source
 
 # The groups start at once. The function checks are the longest, so they set the time of a run.
 part function function_checks signoff/gather_engine.toml function &
-part rev1_function rev1_function_checks &
+part rev2_function rev2_function_checks &
 base_flow &
+rev2_flow &
 grade_9600 &
 wait
 
 # the report in a fixed order, where a part without a verdict failed
 parts="kit_update function place equivalence early floorplan
-    place_9600 equivalence_9600 early_9600 floorplan_9600
-    rev1_source rev1_function rev1_synth rev1_equivalence rev1_early"
+    rev2_source rev2_function place_rev2 equivalence_rev2 early_rev2 floorplan_rev2
+    place_9600 equivalence_9600 early_9600 floorplan_9600"
 passed=0
 failed=0
 for name in $parts; do

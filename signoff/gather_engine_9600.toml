@@ -4,7 +4,7 @@ patience = 3
 
 related_clocks = [["clk", "ctrl_clk"]]
 
-# the 1.2 GHz grade's own build, from its own synthesis, with the ECO stage's last repairs on its
+# revision 2 of the 1.2 GHz grade, from its own synthesis, with the ECO stage's last repairs on its
 # routed database
 [files]
 synth = "build/9600/synth/gather_engine.v"
@@ -27,6 +27,11 @@ rcx = "build/kit/rcx_update.rules"
 name = "FF"
 role = "fast"
 rcx = "build/kit/rcx_update.rules"
+
+[frozen]
+start = "build/final/gather_engine.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the grade is laid out in the 1.067 GHz base's die: ports, pins and outline stay where the base has them, so that the chip's floorplan takes it unchanged"
 
 # one constraint text for both grades; the grade selects its numbers, and its clock tree's
 # fabric lag comes from its own build
