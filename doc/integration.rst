@@ -160,28 +160,34 @@ Resets
 Both resets are active low and asynchronous at the pins, and each acts only
 while its clock runs. Each reaches the logic on the third rising edge of its
 clock after it falls and releases it after the fourth rising edge after it
-rises. The first transfer is taken from the fifth edge (*Interface*,
-section Resets). At power-up both are asserted together and released in
-either order once each has lasted its minimum length.
+rises. The first transfer completes at the sixth edge after the reset rises
+(*Interface*, section Resets). At power-up both are asserted together and
+released in either order once each has lasted its minimum length.
 
 ``rst_n`` drops every read in flight. With the fabric running it may be
 asserted only after software has written 0 to ``CONTROL.ENABLE`` and read
-``STATUS.IDLE`` as 1, or together with the fabric's own reset.
-``ctrl_rst_n`` alone clears ``CONTROL``, ``IRQ_ENABLE`` and the pending
-column, and batches in flight finish.
+``STATUS.IDLE`` as 1, or together with the fabric's own reset. ``rst_n``
+alone clears the current column to 0 and keeps the pending column and
+``CONTROL.ENABLE``. A ``COMMIT`` that reaches the core during the reset takes
+effect as the core leaves it. ``ctrl_rst_n`` alone clears ``CONTROL``,
+``IRQ_ENABLE`` and the pending column, and batches in flight finish.
 
 Programming
 -----------
 
-The registers are listed in *Interface*, section Registers. A normal session
-runs as follows.
+The registers are listed in *Interface*, section Registers. Software
+programs the engine as follows.
 
-#. Read ``ID`` (0x47450100) and ``CAPABILITY`` (48 tags, 128 line-buffer
-   lines, batches of up to 1,024 row IDs).
+#. Read ``ID``, whose bits 31:8 read 0x474501 and bits 7:0 the revision
+   (2), and ``CAPABILITY`` (48 tags, 128 line-buffer lines, batches of up to
+   1,024 row IDs).
 #. Write the 64-byte aligned bases of the offsets buffer and the data buffer
    to ``OFFSET_BASE_LO``, ``OFFSET_BASE_HI``, ``DATA_BASE_LO`` and
-   ``DATA_BASE_HI``, then write 1 to ``COMMIT``. The column applies to beats
-   accepted from the fourth ``clk`` cycle after the commit's ``csr_bvalid``.
+   ``DATA_BASE_HI``, then write 1 to ``COMMIT``. The column applies to a
+   batch whose first beat is accepted from the second ``clk`` edge after the
+   ``ctrl_clk`` edge at which the commit's ``csr_bvalid`` rises. This step
+   can be taken while ``rst_n`` is still low, and ``COMMIT`` must be written
+   again after every core reset before batches are sent.
 #. Set the wanted bits of ``IRQ_ENABLE``, then write 1 to
    ``CONTROL.ENABLE``.
 #. Send batches on ``rid_`` and take views and data on ``out_``. Each batch
@@ -200,9 +206,11 @@ fabric, the column and the row-ID stream, with the outcomes given in
 Scan
 ----
 
-In the shift mode ``scan_en`` is 1, both clocks run at 10 ns with aligned
-edges, and the clock gates pass the clock. Every flop is on a chain except
-the synchronizer stages. Chain ``k`` runs from ``scan_in[k]`` to
+In the shift mode both clocks run at 10 ns with aligned edges. ``scan_en``
+is an input of that mode with 40% of the period outside the block, like the
+other ports, and is timed for setup and hold at SS and FF. While it is 1 the
+chains shift and the clock gates pass the clock. Every flop is on a chain
+except the synchronizer stages. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]`` and stays in one clock domain. Each scan flop passes its
 inverted output to the next, so a chain of odd length returns the complement
 of what was shifted in. The lengths below are the chain trace of the

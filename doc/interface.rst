@@ -84,17 +84,19 @@ beat is ignored.
 
 The arrival position of a row is its index in the batch, counting from 0 in
 the order of lanes and beats. A batch holds at most 1,024 row IDs. When the
-1,024th row ID of a batch is accepted without TLAST on its beat, the batch
-ends there, the rest of that beat is dropped, and ``STATUS.FRAME_ERROR`` is
-set. The next beat starts a new batch. A batch whose TLAST never comes is
-never processed.
+1,024th row ID of a batch is accepted on a beat that has no TLAST or that
+carries further row IDs, the batch ends there, the rest of that beat is
+dropped, and ``STATUS.FRAME_ERROR`` is set. The next beat starts a new batch.
+A batch whose TLAST never comes is never processed.
 
 Row IDs may repeat within a batch. Each copy gets its own view, and every
 copy of a long string points at the same bytes of the data buffer.
 
 The engine accepts beats at up to one beat every two cycles. ``rid_tready``
 is 0 while ``CONTROL.ENABLE`` is 0, while the core is in reset, and while the
-previous batch has not yet been sorted and handed on.
+previous batch has not yet been sorted and handed on. A sorted batch is
+handed on only while fewer than four earlier batches have yet to send their
+last view beat. Until then it waits in the sorter.
 
 Fabric read port (``rd_``)
 --------------------------
@@ -175,6 +177,12 @@ offsets, read at ``OFFSET_BASE + 64 * (row >> 4)``. A byte line holds string
 bytes, read at ``DATA_BASE`` plus a multiple of 64. Offset lines may hold at
 most ``NUM_TAGS / 4`` tags at once. When an offset line and a byte line are
 both ready to issue, the offset line goes first.
+
+Every batch reads its own offset lines. It issues one read for each run of
+its sorted rows that lie in one offset line, and for a run that ends at row
+``16k + 15`` one more read of the next line, so a line can be read twice in
+one batch. No byte line is read for a string of length 0 or for a row whose
+view has length 0 because of an error.
 
 Output (``out_``)
 -----------------
@@ -304,15 +312,20 @@ address.
 
 A write takes its address and data together: ``csr_awready`` and
 ``csr_wready`` rise in the same cycle, once both valids are 1 and no write
-response is waiting. The response is always OKAY. Byte strobes are honoured
-on writable fields. A read answers in the cycle after its address is
+response is waiting. ``csr_bvalid`` rises at the ``ctrl_clk`` edge at which
+the write is taken. Every response, read or write, is OKAY. Byte strobes are
+honoured on writable fields. A read answers in the cycle after its address is
 accepted, and a new read address is accepted only after the previous data has
-been taken. Addresses that name no register read as 0 and ignore writes. When
-a read and a write arrive in the same cycle, the write is done first, so the
-read returns the written value. Bits 1:0 of both addresses are ignored.
+been taken. Addresses that name no register read as 0 and ignore writes, and
+reserved bits and ``COMMIT`` read as 0. When a read and a write arrive in the
+same cycle, the write is done first, so the read returns the written value.
+A ``STATUS`` read that arrives with a write of 1s to ``STATUS`` returns the
+bits after the clear. Bits 1:0 of both addresses are ignored.
 
 ``csr_irq`` is a level: it is 1 while any of ``STATUS`` bits 4:1 is 1 and
-enabled in ``IRQ_ENABLE``.
+enabled in ``IRQ_ENABLE``. After a write to ``IRQ_ENABLE`` it follows the new
+enables from the ``ctrl_clk`` edge after the one at which the write's
+``csr_bvalid`` rises.
 
 Registers
 ---------
@@ -329,7 +342,7 @@ Registers
      - ``ID``
      - RO
      - see fields
-     - 31:8 block (0x474501), 7:0 revision (0 or 1, see Revisions)
+     - 31:8 block (0x474501), 7:0 revision (2, see Revisions)
    * - 0x004
      - ``CAPABILITY``
      - RO
@@ -387,20 +400,43 @@ Registers
      - ``ROWS``
      - RO
      - 0
-     - row IDs accepted, modulo 2^32
+     - row IDs taken into batches, modulo 2^32. Row IDs dropped at a cut
+       are not counted.
 
 Both buffers must be 64-byte aligned. Writes to the four base registers
 change only the pending column. A write of 1 to ``COMMIT`` makes the pending
 column the current one, in one step for all four registers. A batch takes the
-current column at its first accepted beat and keeps it until its last view
-beat has left, so later writes and commits never change a batch in flight.
-The current column is a core register: it takes effect for a beat accepted
-from the fourth ``clk`` cycle after the ``csr_bvalid`` of the commit write,
-and it is cleared by the core reset.
+current column at its first beat that carries a row ID or TLAST, and keeps it
+until its last view beat has left, so later writes and commits never change a
+batch in flight. A commit applies to a batch whose first such beat is
+accepted from the second ``clk`` edge after the ``ctrl_clk`` edge at which
+the write's ``csr_bvalid`` rises. A batch whose first such beat is accepted at
+the first edge keeps the old column. A write to ``CONTROL.ENABLE`` acts on
+``rid_`` from the same second edge.
 
-``STATUS.IDLE`` is 1 when no batch is anywhere in the engine: no row ID
-accepted and not yet returned as a view, no read outstanding, and no beat
-waiting at the output.
+The current column is a core register. A core reset clears it to 0, so
+batches use a zero column until a commit takes effect, and software must
+write ``COMMIT`` again after a core reset, or during it, before it sends
+batches. A commit that reaches the core while the core is in reset,
+including one whose write is taken during the reset or just before it, is
+answered OKAY as usual and takes effect when the core leaves reset, before
+the first row ID beat can be accepted. It loads the pending column as it
+stands then, so a base register written after the ``COMMIT`` but before the
+core leaves reset is included. The first batch after the reset reads that
+column.
+
+Every read returns the register as it stood before the ``ctrl_clk`` edge at
+which its address is accepted. ``BATCHES`` counts a batch at the edge at
+which its ``BATCH_DONE`` sets, and ``ROWS`` counts the row IDs of a beat at
+the second ``clk`` edge after the beat is accepted.
+
+``STATUS.IDLE`` is 0 while any batch, an empty one included, has not had its
+last view beat accepted. It falls at the first ``clk`` edge after a beat is
+accepted on ``rid_``, and with no other batch left it rises at the second
+edge after the last view beat is accepted. It also reads 0 in two cycles with
+no batch in the engine: a read taken at the second ``clk`` edge after an
+ignored empty beat, and a read taken at the sixth ``clk`` edge after
+``rst_n`` rises.
 
 ``READ_ERROR`` is set by a read response of 2 or 3. ``OFFSET_ERROR`` is set by
 a row whose end offset is below its start offset. ``FRAME_ERROR`` is set by a
@@ -417,18 +453,16 @@ beat is accepted. Each bit is set at a fixed ``clk`` edge after its cause:
        accepted, for offset and byte lines alike
    * - ``OFFSET_ERROR``
      - the seventh edge after the one at which the offset line that
-       completes the row is accepted, when that line meets no contention,
-       and later otherwise. For a row whose offsets lie in two lines this
-       is the later of the two.
+       completes the row is accepted, when that line meets no contention.
+       For a row whose offsets lie in two lines this is the later of the
+       two. Under contention it is later, but no later than the edge at
+       which the batch's ``BATCH_DONE`` sets.
    * - ``FRAME_ERROR``
-     - the second edge after the one at which the beat that brings the
-       batch to 1,024 row IDs without TLAST is accepted
+     - the second edge after the one at which the beat that is cut is
+       accepted
    * - ``BATCH_DONE``
      - the first edge after the one at which the batch's last view beat is
        accepted
-
-A ``STATUS`` read returns bits 4:1 as they stood before the ``ctrl_clk`` edge
-at which its address is accepted.
 
 A 1 written to one of these bits clears it at exactly one rising edge of
 ``clk``: the first after the ``ctrl_clk`` edge at which the write's
@@ -440,9 +474,6 @@ not while a response waits, so two writes complete at least three
 ``ctrl_clk`` cycles apart and two clears never meet. ``csr_irq`` takes the
 bits' new value at the first rising edge of ``ctrl_clk`` after the ``clk``
 edge at which they change.
-
-Revision 0 applied a clear at that edge and at the next one, so an event
-that set its bit at the first edge was cleared again at the second and lost.
 
 Scan (``scan_``)
 ----------------
@@ -468,8 +499,8 @@ Scan (``scan_``)
      - Chain outputs; 0 in the RTL, driven by the chains after scan
        insertion
 
-In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. Clock
-gates pass the clock while ``scan_en`` is 1. The chains are added to the
+Both clocks run at 10 ns in the ``shift`` mode. While ``scan_en`` is 1 the
+chains shift and the clock gates pass the clock. The chains are added to the
 netlist after synthesis.
 
 Function
@@ -491,16 +522,21 @@ Error behaviour:
      - The view has length 0 and no bytes. ``OFFSET_ERROR`` is set.
    * - An offset line returns with an error response
      - Every row with an offset in that line gets a view of length 0.
-       ``READ_ERROR`` is set.
+       ``READ_ERROR`` is set, and these rows do not set ``OFFSET_ERROR``.
    * - A byte line returns with an error response
      - The bytes are used as returned. ``READ_ERROR`` is set.
-   * - More than 1,024 row IDs without TLAST
-     - The batch is cut after 1,024. ``FRAME_ERROR`` is set.
+   * - A beat that brings a batch to 1,024 row IDs without TLAST, or past
+       1,024
+     - The batch is cut after 1,024 and the rest of the beat is dropped.
+       ``FRAME_ERROR`` is set.
    * - A batch without TLAST
      - It waits for TLAST and holds back every later batch.
 
 Strings may be of any length up to 2^31 - 1 bytes. A string longer than the
-128-line buffer streams through it.
+128-line buffer streams through it. A view's buffer offset is Arrow's signed
+32-bit field, so the long strings of one batch must add up to less than 2^31
+bytes, which every valid column with 32-bit offsets meets. Beyond that the
+view offsets are undefined.
 
 Ordering and contention
 -----------------------
@@ -519,8 +555,11 @@ Where requests meet on one resource, the outcome is fixed as below.
        tags
    * - Read tags
      - two reads at once
-     - the lowest free tag goes to the read being issued; only one read is
-       issued a cycle
+     - the lowest tag free at the edge at which a read is issued goes to
+       that read, which enters the AR register or, while ``rd_arvalid``
+       waits for ``rd_arready``, a one-entry register behind it. A tag is
+       free again from the second edge after its R handshake. Only one read
+       is issued a cycle.
    * - Line-buffer slots
      - a line arriving when one bank is full
      - it is written to the other bank; a slot is always reserved before
@@ -568,7 +607,9 @@ later of the two.
 
 The batch sorter merges at four entries a cycle. For a batch of 1,024 row IDs
 that finds the engine idle, the first offset-line read is issued within 2,100
-cycles of the batch's last accepted beat.
+cycles of the batch's last accepted beat, plus one cycle for each row ID
+beyond the first in the batch's lowest offset line. The offset fetcher groups
+rows by offset line, one row a cycle, before it issues the group's read.
 
 Resets
 ------
@@ -582,24 +623,32 @@ Resets
    * - ``rst_n``
      - 8 ``clk`` cycles
      - Every batch, read tag, view and data beat in flight is dropped. The
-       current column, ``STATUS`` error and done bits, ``BATCHES`` and
-       ``ROWS`` are cleared. The pending column, ``CONTROL`` and
-       ``IRQ_ENABLE`` are kept.
+       current column is cleared to 0, and the ``STATUS`` error and done
+       bits, ``BATCHES`` and ``ROWS`` are cleared. The pending column,
+       ``CONTROL`` and ``IRQ_ENABLE`` are kept. A commit that reaches the
+       core during the reset takes effect as the core leaves it (section
+       Registers).
    * - ``ctrl_rst_n``
      - 8 ``ctrl_clk`` cycles
      - ``CONTROL``, ``IRQ_ENABLE`` and the pending column are cleared, so
        ``rid_tready`` falls. A transfer under way on ``csr_`` is dropped.
+       A ``COMMIT`` whose write was taken before the reset reaches the
+       control logic still takes effect, and only its response is dropped.
        Batches in flight finish with the column that they started with.
 
 Each reset reaches the logic on the third rising edge of its clock after it
 falls, and the logic leaves reset after the fourth rising edge after it rises.
-In between, the core is in reset and ``rid_tready``, ``rd_rready``,
-``rd_arvalid`` and ``out_tvalid`` are 0, or the control logic is in reset and
-``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid``,
-``csr_rvalid`` and ``csr_irq`` are 0. A transfer offered from the fifth edge
-after the reset rises is taken as in normal operation. Transfers completed
-before the reset reaches the logic are dropped with the rest of its state.
-Status read on ``csr_`` while the core is in reset reads as after the reset.
+In between, the core or the control logic is in reset. ``rid_tready``,
+``rd_rready``, ``rd_arvalid`` and ``out_tvalid`` fall at the second ``clk``
+edge after ``rst_n`` falls, so the last transfer on those ports completes at
+that edge. ``csr_awready``, ``csr_wready``, ``csr_arready``, ``csr_bvalid``,
+``csr_rvalid`` and ``csr_irq`` fall at the third ``ctrl_clk`` edge after
+``ctrl_rst_n`` falls. These outputs stay 0 until their logic leaves reset.
+On both clocks the first transfer after a reset completes at the sixth rising
+edge after the reset rises, and later ones are taken as in normal operation.
+Transfers completed before the reset reaches the logic are dropped with the
+rest of its state. Status read on ``csr_`` while the core is in reset reads
+as after the reset.
 
 The minimum length covers the assertion through the two plain register
 stages (2 cycles), the clock gates' enable register and latch (2 cycles) and
@@ -611,25 +660,33 @@ together with the fabric's own reset.
 Revisions
 ---------
 
-The revision reads in ``ID`` bits 7:0. Revision 1 changes only the ``STATUS``
-clear and the ``ID``.
+The revision reads in ``ID`` bits 7:0. Both grades are revision 2, which is
+the design that this document specifies. Each revision differs from the one
+before it only as listed.
 
 .. list-table::
    :header-rows: 1
 
    * - Revision
      - ``ID``
-     - ``STATUS`` clear
+     - For software
      - Built as (sign-off level)
    * - 0
      - 0x47450100
-     - at two ``clk`` edges, an event at the first lost
+     - A ``STATUS`` clear acts at two ``clk`` edges, and an event at the
+       first is lost.
      - ``gather_engine`` and ``gather_engine_eco`` (1.067 GHz, release 1.0),
        ``gather_engine_9600`` (1.2 GHz, release 1.1)
    * - 1
      - 0x47450101
-     - at one ``clk`` edge, no event lost
+     - A ``STATUS`` clear acts at one ``clk`` edge, and no event is lost.
      - ``gather_engine_rev1`` (1.067 GHz, release 1.2)
+   * - 2
+     - 0x47450102
+     - A commit during a core reset takes effect when the core leaves it.
+       A sorted batch waits in the sorter while four batches have yet to
+       send their last view beat, and every batch is processed once.
+     - ``gather_engine_rev2`` (1.067 GHz), ``gather_engine_9600`` (1.2 GHz)
 
 Parameter
 ---------

@@ -12,7 +12,7 @@ bytes over a 512-bit AXI4 read port, and returns one 16-byte Arrow string view
 per row in arrival order. Short strings (up to 12 bytes) are inlined in the
 view, and longer ones are packed into the batch's data buffer, which leaves on
 the same output stream under TDEST 1. The ports and registers are specified
-in the interface document (``doc/interface.rst``).
+in *Interface*.
 
 Units
 -----
@@ -28,8 +28,10 @@ Units
        a streaming bitonic merger at four entries a cycle
      - Three pairs of sort buffers, run heads, kept half, pass control
    * - ``offset_fetcher``
-     - Walks the sorted batch, issues one read per offset line, extracts
-       start and length of each row when its line returns
+     - Walks the sorted batch, issues one read for each group of its rows
+       in one offset line and one of the next line for a group that ends at
+       row ``16k + 15``, extracts start and length of each row when its
+       lines return
      - Offset-line records, extractor
    * - ``byte_fetcher``
      - Splits each string into 64-byte line reads, owns the read tags,
@@ -198,7 +200,9 @@ Compactor to reorder buffer
 ``view_*`` carries one view and its arrival position. ``data_*`` carries one
 data beat with its batch parity. ``batch_done`` pulses once a batch's last
 view has been accepted and its last data beat taken. The sorter's batch
-handover also pushes ``batch_count`` into the reorder buffer's size queue.
+handover also pushes ``batch_count`` into the reorder buffer's size queue,
+which holds four batches until their last view beat has left. While it is
+full, the next sorted batch waits in the sorter and is not handed over.
 
 The reorder buffer takes a data beat only while its parity equals that of the
 batch being drained and that batch's ``batch_done`` has not yet arrived. One
@@ -359,19 +363,25 @@ coincides with every other ``clk`` edge at the root. Paths between them are
 timed as synchronous. A signal from ``clk`` to ``ctrl_clk`` is a level or is
 held for two ``clk`` cycles, so that exactly one ``ctrl_clk`` edge sees it.
 The ``COMMIT`` and ``STATUS`` clear pulses last one ``ctrl_clk`` cycle, two
-``clk`` cycles, and act the same on both.
+``clk`` cycles. A commit acts the same at both edges, and a clear acts only
+at the first (section The fix). A ``COMMIT`` that reaches the core while its
+reset is asserted takes effect as the core leaves reset, before the first
+row ID beat can be accepted.
 
 Each reset is asserted asynchronously and released by a two-stage
 synchronizer in its own domain, followed by two plain register stages so that
 assertion also reaches the logic on one edge. All other registers reset
 synchronously, because no ASAP7 scan flop has an asynchronous reset.
 
-In the ``shift`` mode ``scan_en`` is 1 and both clocks run at 10 ns. The
-chains are kept within one clock domain and shared between the domains by flop
-count. Shift time is set by the longest chain, so the chains count as balanced
-when the longest holds at most 5% more flops than the mean over all 24 (scan
-flops divided by 24). Every flop is scanned except the
-synchronizer stages, whose asynchronous reset no scan flop has.
+In the ``shift`` mode both clocks run at 10 ns. ``scan_en`` is an input of
+that mode with 40% of the period outside the block, like every other port,
+and is timed for setup and hold at SS and FF on every level. In the
+functional mode it is held at 0. The chains are kept within one clock domain
+and shared between the domains by flop count. Shift time is set by the
+longest chain, so the chains count as balanced when the longest holds at
+most 5% more flops than the mean over all 24 (scan flops divided by 24).
+Every flop is scanned except the synchronizer stages, whose asynchronous
+reset no scan flop has.
 
 Throughput
 ----------
@@ -667,42 +677,62 @@ record lists the worst hold paths.
 Build
 ~~~~~
 
-The make variable ``GRADE`` selects the grade and is exported to every tool.
-It is 1067 when unset. A target with ``-9600`` appended builds the 1.2 GHz
-grade, so ``make gds-9600`` is ``make GRADE=9600 gds``.
+The make variable ``GRADE`` selects the grade and ``REVISION`` the sources,
+and both are exported to every tool. ``GRADE`` is 1067 when unset, and
+``REVISION`` is 0 for the 1.067 GHz grade unless set and always 2 for the
+1.2 GHz grade. Revision 0 is the frozen design of the base and the kit
+update's ECO. Revision 2 is built from a copy of the sources with the
+revisions' patches and laid out on the kit update from the start. A target
+with ``-rev2`` or ``-9600`` appended builds revision 2 in the 1.067 GHz or
+the 1.2 GHz grade, so ``make gds-rev2`` is ``make REVISION=2 gds`` and
+``make gds-9600`` is ``make GRADE=9600 gds``.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - 1.067 GHz grade
-     - 1.2 GHz grade
-   * - ``GRADE``
-     - 1067 (default)
-     - 9600
+     - Base and ECO (revision 0)
+     - 1.067 GHz grade, revision 2
+     - 1.2 GHz grade, revision 2
+   * - Make variables
+     - none (``GRADE`` 1067, ``REVISION`` 0)
+     - ``REVISION=2``
+     - ``GRADE=9600``
+   * - Sources
+     - ``rtl/``, ``tb/``, ``model/``
+     - ``build/source_rev2`` (``make rev2-source``)
+     - ``build/source_rev2``
    * - Build folder
-     - ``build/``
+     - ``build/``, ECO in ``build/eco``
+     - ``build/rev2/``
      - ``build/9600/``
    * - Flow settings (layer RC, extraction rules, die, M5 strap pitch)
      - ``flow/grade_1067.tcl``
+     - ``flow/grade_1067.tcl`` with the kit update's RC, rules and the base's
+       die
      - ``flow/grade_9600.tcl``
    * - Constraints
      - ``constraints/func.sdc``
      - ``constraints/func.sdc``
+     - ``constraints/func.sdc``
    * - Design file of sign-off
      - ``design.json``
+     - ``designs/gather_engine_rev2.json``
      - ``designs/gather_engine_9600.json``
    * - Sign-off configuration and limits
      - ``signoff/gather_engine.toml``, ``signoff/gather_engine_eco.toml``,
+       ``signoff/gather_engine.limits.toml``
+     - ``signoff/gather_engine_rev2.toml``,
        ``signoff/gather_engine.limits.toml``
      - ``signoff/gather_engine_9600.toml``,
        ``signoff/gather_engine_9600.limits.toml``
    * - Hand-off views
      - ``build/handoff``, ``views/``
+     - ``build/rev2/handoff``, ``views/rev2/``
      - ``build/9600/handoff``, ``views/9600/``
 
-The grade's sign-off configuration sets ``GRADE`` and the grade's layout
-folder through the functional mode's variables, so that the constraints take
+Each revision 2 configuration sets ``GRADE`` and its layout folder through
+the modes' variables, so that the constraints take
 the grade's numbers and the fabric lag of its layout. Its design file runs
 the same bench runs with clocks of 0.833 and 1.666 ns. Every simulation of
 the bench in the project's checks takes the grade's period from make.
@@ -710,9 +740,9 @@ the bench in the project's checks takes the grade's period from make.
 Revision 1
 ----------
 
-Revision 1 is the 1.067 GHz product with one defect of the released RTL
-fixed. It is built as the sign-off level ``gather_engine_rev1`` and released
-as 1.2. The 1.2 GHz grade stays at revision 0.
+Revision 1 fixed one defect of the released RTL in the 1.067 GHz grade. It
+was built as the sign-off level ``gather_engine_rev1`` and released as 1.2.
+Both grades are now revision 2 (*Interface*, section Revisions).
 
 .. list-table::
    :header-rows: 1
@@ -828,3 +858,55 @@ On layout run 9 the first grid of 6 x 4 sufficed: 24 clusters of 13 cells,
 the farthest point of the standard-cell area 37.4 um from a cluster. The
 functional change was 21 cells added and 7 swept (0.036%), and the whole
 change 0.436% (*Runs*, run 9).
+
+Revision 2
+----------
+
+Revision 2 repairs two faults that revision 1 and the 1.2 GHz grade's
+revision 0 share, and both grades are laid out anew from it.
+
+The faults
+~~~~~~~~~~
+
+The sorter hands each sorted batch to the offset fetcher and to the reorder
+buffer's size queue. The sorter saw the handover only while the size queue
+had room, but the offset fetcher took the batch whenever it was free. With
+four batches waiting at the output (one slow batch and three empty ones),
+the offset fetcher took the fifth batch while the sorter kept presenting it.
+When it finished, it took the same batch again and read its fetch pair after
+the sorter had reused it, so it issued reads of lines that no batch held and
+the size queue no longer matched the batches. In revision 2 the offset
+fetcher's valid is qualified as the sorter's ready is, so both receivers take
+a batch at the same edge. No other handshake of the RTL has two receivers.
+
+``csr_block`` sent the ``COMMIT`` pulse to the core for one ``ctrl_clk``
+cycle whether or not the core was in reset, and the core's column register
+ignores it in reset. A ``COMMIT`` written while the core alone was in reset
+was answered and lost, and the engine then read a zero column. In revision 2
+``csr_block`` holds the pulse while the core's synchronized reset is
+asserted (a level of the ``clk`` domain, read directly since the clocks are
+synchronous), so the column is loaded at the first ``clk`` edge after the
+core leaves reset. A core reset still clears the current column.
+
+``ID`` reads 0x47450102. Nothing else changes at the ports or registers
+(*Interface*, sections Registers, Resets and Revisions).
+
+The build
+~~~~~~~~~
+
+Release 1.0 stays frozen, so that make still rebuilds layout runs 5 and 6.
+The RTL, model and bench changes of revision 2 are patches in ``eco/rev2/``,
+which ``make rev2-source`` applies after those of revision 1 to a copy of
+the sources in ``build/source_rev2``. Both grades are synthesized from that
+copy with don't-use lists that hold every cell that the kit update bans, and
+laid out on the kit update from the start in the base's die, with every pin
+where the base has it: the 1.067 GHz grade with the base's grid and flow
+settings, and the 1.2 GHz grade with its own. Each takes the ECO stage's
+last repairs on its routed database. The sign-off configurations hold ports,
+pins and outline to the base's layout.
+
+Revision 1's functional ECO and its spare cells are not carried over. Its
+scripts (``eco/rev1/rev1.mk``, ``flow/rev1_start.tcl``,
+``flow/rev1_patch.tcl``, ``flow/rev1_finish.tcl``, ``scripts/eco_patch.py``)
+and its sign-off configuration stay in the tree outside the build, and run at
+commit 1dadfd2, the last of release 1.2.

@@ -158,16 +158,18 @@ and the models check the design with it.
    else the one that the compactor does not read, else bank 0. When the line
    must go into the extractor's bank, the extractor is not granted in that
    cycle and asks again.
-4. The R capture returns the tag to the free pool at the handshake edge, and
-   the tag-table entry is read in the next cycle with the line write. The
-   allocator never hands out the tag whose line is returning in the same
-   cycle, because a new read would overwrite the entry before it is read.
-5. The AR request is held in an output register until ``rd_arready``. Tag and
-   slot are taken when the register is loaded, and the arbiter (offset line
-   first, within the quota) chooses only at the load, never while a request
-   is presented.
-6. The offset quota counts offset-line tags from the AR load to the R
-   capture.
+4. The tag-table entry is read as the line is taken at the R handshake, and
+   the tag returns to the free pool at the next edge. A read can take the
+   tag from the second edge after the handshake, so a new read never
+   overwrites an entry before it is read.
+5. The AR request is held in an output register until ``rd_arready``, and
+   while ``rd_arvalid`` waits, the next read is issued into a one-entry
+   register behind it. The lowest tag free at the edge at which a read is
+   issued, into either register, goes to that read. Its slot and the
+   arbiter's choice (offset line first, within the quota) are also made
+   there.
+6. The offset quota counts offset-line tags from the issue of the read until
+   its tag returns to the free pool.
 7. The byte fetcher takes a row only when it has issued every line of the
    previous row and the string queue has room. It passes the string to the
    compactor when it takes the row, before the first line is issued, so that
@@ -207,6 +209,10 @@ What the models leave out
   allows both orders.
 - Timing and throughput, including the 8-cycle bound from an offset-line
   return to its first byte-line request.
+- The tag timing of rules 4 and 5. The pipeline model returns a tag to the
+  pool at its R handshake, one edge earlier than the design, reads the
+  tag-table entry in the next cycle, and loads a read only into an empty or
+  accepted AR register, with no register behind it.
 
 Counterexamples and the tests they need
 ---------------------------------------
@@ -253,6 +259,6 @@ test bug. Applied with ``patch -p1``, it makes ``make model`` fail.
        this leaves).
      - A fabric that returns lines while every lower tag is still
        outstanding and a read is waiting with ``rd_arready`` at 1, so that
-       the returned tag is issued again in the next cycle, over a batch of
-       mixed offset and byte lines. The testbench checks every view and data
-       byte.
+       the returned tag is issued again as soon as it is free, over a batch
+       of mixed offset and byte lines. The testbench checks every view and
+       data byte.
