@@ -877,7 +877,10 @@ When it finished, it took the same batch again and read its fetch pair after
 the sorter had reused it, so it issued reads of lines that no batch held and
 the size queue no longer matched the batches. In revision 2 the offset
 fetcher's valid is qualified as the sorter's ready is, so both receivers take
-a batch at the same edge. No other handshake of the RTL has two receivers.
+a batch at the same edge. The other handshakes that the RTL splits between
+two receivers or two senders (the AR slot, the line-buffer banks, the
+compactor's queue, the output merge, the control port's AW and W channels)
+already complete on both sides at one edge.
 
 ``csr_block`` sent the ``COMMIT`` pulse to the core for one ``ctrl_clk``
 cycle whether or not the core was in reset, and the core's column register
