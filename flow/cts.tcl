@@ -26,20 +26,10 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
         continue
     }
-    set size [expr {[$inst getName] in $coarse_gates ? "ICGx5_ASAP7_75t_L" : $grade_fine_gate}]
+    set size [expr {[$inst getName] in $coarse_gates ? "ICGx5_ASAP7_75t_L" : "ICGx3_ASAP7_75t_R"}]
     $inst swapMaster [[ord::get_db] findMaster $size]
 }
 detailed_placement
-
-# Setup repair sizes fine gates back down to x1 to delay the registers behind them, which took
-# a layout's latest register to 363 ps of insertion, so a grade can keep the gates as sized here.
-if {$grade_keep_clock_gates} {
-    foreach inst [$block getInsts] {
-        if {[string match ICGx* [[$inst getMaster] getName]]} {
-            $inst setDoNotTouch 1
-        }
-    }
-}
 
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the
 # flops. Their clock pins are taken off here and get branches of their own after the tree.
@@ -62,9 +52,8 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# tree buffers in the grade's flavour
-set tree_buffers [lmap size {4 8 12 16f} {string cat BUFx$size _ASAP7_75t_ $grade_clock_flavour}]
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_$grade_clock_flavour -buf_list $tree_buffers \
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -max_skew 60 -apply_ndr none
 assign_ndr -ndr clock_double -all_clocks
 

@@ -212,15 +212,24 @@ foreach path $hold_ends {
         error [format "eco: %s misses hold by %.1f ps with only %.1f ps of setup" $name [get_property $path slack] $setup]
     }
     set iterm [sta::sta_to_db_pin $pin]
-    lassign [$iterm getAvgXY] ok x y
     set stem [string map {. _ / _ [ _ ] {} $ {}} $name]
 
     # the sink keeps its size and place; only the net ahead of its pin changes
-    set sink [$iterm getInst]
-    $sink setDoNotTouch 0
-    set buffer [insert_buffer -load_pins $pin -buffer_cell $delay_cell \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name ${stem}_hold -net_name ${stem}_hold]
-    $sink setDoNotTouch 1
+    if {$iterm ne "NULL"} {
+        lassign [$iterm getAvgXY] ok x y
+        set sink [$iterm getInst]
+        $sink setDoNotTouch 0
+        set buffer [insert_buffer -load_pins $pin -buffer_cell $delay_cell \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name ${stem}_hold -net_name ${stem}_hold]
+        $sink setDoNotTouch 1
+    } else {
+        # an output port: the delay buffer drives it from its pin
+        set term [$block findBTerm $name]
+        set box [[lindex [$term getBPins] 0] getBBox]
+        set buffer [insert_buffer -net [[$term getNet] getName] -buffer_cell $delay_cell \
+            -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
+            -buffer_name ${stem}_hold -net_name ${stem}_hold]
+    }
     puts [format "eco: %s at %.1f ps of hold slack, %.1f ps of setup, delay buffer %s" \
         $name [get_property $path slack] $setup [get_full_name $buffer]]
 }
@@ -235,6 +244,7 @@ if {![regexp {max slew\s+([0-9.]+)} $worst -> slew_limit]} {
     error "eco: no slew limit in the timer's report"
 }
 set slew_target [expr {0.93 * $slew_limit}]
+
 foreach net [$block getNets] {
     if {![$net isDoNotTouch] || [$net getSigType] in {POWER GROUND}} {
         continue
@@ -259,13 +269,23 @@ foreach net [$block getNets] {
         error "eco: $name has loads over [format %.1f $slew_target] ps of slew and no driver"
     }
     lassign [$driver getAvgXY] ok driver_x driver_y
+    set repeater_cell [[[$driver getInst] getMaster] getName]
+    if {![string match BUF* $repeater_cell]} {
+        set repeater_cell BUFx4_ASAP7_75t_R
+    }
     $net setDoNotTouch 0
     foreach load $far {
         lassign $load pin slew iterm
         lassign [$iterm getAvgXY] ok x y
-        set repeater [insert_buffer -load_pins $pin -buffer_cell [[[$driver getInst] getMaster] getName] \
+
+        # a load that keeps its size, a clock gate for one, keeps it with the repeater ahead of it
+        set load_inst [$iterm getInst]
+        set held [$load_inst isDoNotTouch]
+        $load_inst setDoNotTouch 0
+        set repeater [insert_buffer -load_pins $pin -buffer_cell $repeater_cell \
             -location [list [expr {($driver_x + $x) / 2000.0}] [expr {($driver_y + $y) / 2000.0}]] \
             -buffer_name ${name}_repeater -net_name ${name}_repeater]
+        $load_inst setDoNotTouch $held
         puts [format "eco: %s at %.1f ps of slew, repeater %s" [get_full_name $pin] $slew [get_full_name $repeater]]
     }
     $net setDoNotTouch 1

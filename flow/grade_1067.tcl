@@ -16,18 +16,11 @@ set grade_m8_width 1.6
 set grade_m8_pitch 10.8
 set grade_sram_m5_pitch 5.4
 
-# clock tree buffers in LVT, fine gates as ICGx3 in RVT, and clock gates left to the repair's
-# sizing
-set grade_clock_flavour L
-set grade_fine_gate ICGx3_ASAP7_75t_R
-set grade_keep_clock_gates 0
-
 # Revision 2 is laid out on the late kit update from the start, as the 1.2 GHz grade is, and in
 # the base's die, so that every pin stays where the base has it. Its first layout with the base's
 # grid drew 16.8 mV on VSS in the flow's analysis (2.67% against 2.5%), so it takes the 1.2 GHz
 # grade's grid inside the block, which took that grade from 2.64% to 1.21% with the same M9
-# straps, supply pins and feed points. Its clock tree reached 363.2 ps of greatest insertion at
-# SS against 350 ps, so it takes the 1.2 GHz grade's clock settings too.
+# straps, supply pins and feed points.
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "2"} {
     set grade_layer_rc $::env(KIT_DIR)/layer_rc_update.tcl
     set grade_rcx_rules $::env(KIT_DIR)/rcx_update.rules
@@ -36,7 +29,4 @@ if {[info exists ::env(REVISION)] && $::env(REVISION) eq "2"} {
     set grade_m8_width 2.0
     set grade_m8_pitch 6.0
     set grade_sram_m5_pitch 2.7
-    set grade_clock_flavour SL
-    set grade_fine_gate ICGx5_ASAP7_75t_L
-    set grade_keep_clock_gates 1
 }

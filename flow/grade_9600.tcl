@@ -25,12 +25,3 @@ set grade_m5_width 0.12
 set grade_m8_width 2.0
 set grade_m8_pitch 6.0
 set grade_sram_m5_pitch 2.7
-
-# Clock tree. On revision 2 the tree with LVT buffers reached 348.8 ps of mean and 362.6 ps of
-# greatest insertion at SS against 350 ps, one level deeper than the base's, and setup repair
-# had sized fine gates back down to x1. SLVT tree buffers, which the kit update allows, with the
-# gates kept at their sizes, left 351.9 ps, the latest registers behind an ICGx3 in RVT that
-# drives a subtree of its own. Fine gates are ICGx5 in LVT, which the update also allows.
-set grade_clock_flavour SL
-set grade_fine_gate ICGx5_ASAP7_75t_L
-set grade_keep_clock_gates 1
