@@ -2,23 +2,26 @@ Integration notes
 =================
 
 ``gather_engine`` is delivered as one hard block of 291.11 x 209.25 um in
-ASAP7. It holds about 78,000 standard cells besides fill and taps (layout
-run 5) and the engine's 14 SRAM macros, runs on ``clk`` at 1.067 GHz and on
-``ctrl_clk`` at half that rate, and occupies every metal layer from M1 to M9
-over its whole area. Its function,
-ports and registers are specified in *Interface*, and its floorplan,
-clocking and port budgets in *Implementation plan*. A second grade of the
-same RTL, ``gather_engine_9600``, runs ``clk`` at 1.2 GHz for LPDDR5X-9600
-in the same outline with the same pins. These notes describe the 1.067 GHz
-grade, and section The 1.2 GHz grade gives what differs.
+ASAP7. It holds about 78,000 standard cells besides fill and taps and the
+engine's 14 SRAM macros, runs on ``clk`` at 1.067 GHz and on ``ctrl_clk`` at
+half that rate, and occupies every metal layer from M1 to M9 over its whole
+area. Its function, ports and registers are specified in *Interface*, and
+its floorplan, clocking and port budgets in *Implementation plan*. A second
+grade of the same RTL, ``gather_engine_9600``, runs ``clk`` at 1.2 GHz for
+LPDDR5X-9600 in the same outline with the same pins. These notes describe
+the 1.067 GHz grade, and section The 1.2 GHz grade gives what differs. Both
+grades are revision 2 (section Revision 2).
 
-Figures name the run that made them. Layout run 5 is the base layout of the
-run table, and run 6 is the ECO of the late kit update on it. ``base`` is
+Figures name the run that made them. Layout run 5 is the base layout of
+revision 0, and run 6 is the ECO of the late kit update on it. ``base`` is
 the whole sign-off run on run 5 (*Runs*, base closure), ``eco`` the whole
 sign-off run of the ECO configuration with the kit update's extraction
 rules, ``full3`` the earlier whole run on layout run 4, and ``check6`` the
-sign-off checks repeated on run 5 after its power grid change. The hand-off views are built from the ECO's database. Figures
-that rest on the SRAMs' typical-only timing and power views are estimates.
+sign-off checks repeated on run 5 after its power grid change. Runs 10 and
+11 are revision 2 at 1.067 and 1.2 GHz, and ``rev2`` and ``rev2_9600`` their
+whole sign-off runs. Port budgets, resets, programming and the hand-off
+files are the same on every layout. Figures that rest on the SRAMs'
+typical-only timing and power views are estimates.
 
 Clocks
 ------
@@ -328,12 +331,13 @@ their Liberty power.
 Views
 -----
 
-``make handoff`` builds the views into ``build/handoff`` from the ECO's
-database (``build/eco``). The make variable ``HANDOFF_DB`` names another
-database, and ``HANDOFF_RULES`` other extraction rules. ``make views``
-copies the abstract and the three timing models into ``views/``, where they
-are kept under version control and compared with a fresh build by the
-sign-off run.
+``make handoff-rev2`` builds revision 2's views at 1.067 GHz into
+``build/rev2/handoff`` from its ECO stage's database (``build/rev2/eco``),
+and ``make views-rev2`` copies the abstract and the three timing models into
+``views/rev2/``. ``make handoff`` and ``make views`` do the same for the
+kit update's ECO build of revision 0 (``build/eco``, ``views/``). The make variable ``HANDOFF_DB`` names another
+database, and ``HANDOFF_RULES`` other extraction rules. The committed views
+are compared with a fresh build by the sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -343,7 +347,7 @@ sign-off run.
      - Made by
    * - ``gather_engine.gds``
      - Layout, kit cells merged
-     - The ECO's GDS, copied
+     - The ECO stage's GDS, copied
    * - ``gather_engine.v``
      - Netlist without supplies, taps, fill and decaps
      - The layout tool's netlist writer
@@ -478,47 +482,50 @@ Views
 ~~~~~
 
 ``make handoff-9600`` builds the grade's views into ``build/9600/handoff``
-from its final database (``build/9600/final``), with the extraction rules of
+from its ECO stage's database (``build/9600/eco``), with the extraction rules of
 the late kit update, and ``make views-9600`` copies the abstract and the
 three timing models into ``views/9600/``. The files and their contents are
 those listed in section Views. The written constraints carry the grade's
 periods, port delays and fabric lag, and the timing models hold the grade's
 clock tree delay.
 
-Revision 1
+Revision 2
 ----------
 
-``gather_engine_rev1`` is revision 1 of the 1.067 GHz block (layout run 9,
-views in ``views/rev1/``). Its ports, pins, outline, macros and clock tree are
-those of the ECO build, and its views replace those of ``views/`` one for
-one. For software it changes two things (*Interface*, sections Registers
-and Revisions):
+Both grades are delivered as revision 2: layout run 10 at 1.067 GHz
+(``gather_engine_rev2``, views in ``views/rev2/``) and layout run 11 at
+1.2 GHz (``gather_engine_9600``, views in ``views/9600/``). Each has the
+outline, pins, supply pins and bump feed points of the base, so that either
+drops into the same place on the chip. For software revision 2 differs from
+revision 0 as follows (*Interface*, sections Registers, Resets and
+Revisions):
 
-- ``ID`` reads 0x47450101. Revision 0 reads 0x47450100, and bits 7:0 give
-  the revision.
+- ``ID`` reads 0x47450102.
 - A write of 1s to ``STATUS`` bits 4:1 clears them at one ``clk`` edge, one
   cycle after ``csr_bvalid`` rises, and an event at that edge or any other
-  sets its bit. A driver may clear ``BATCH_DONE`` while batches run and
-  rely on the next batch's bit and interrupt. On revision 0 an event that
-  sets its bit at the clear's edge is lost, so a driver there clears
-  ``STATUS`` only with ``STATUS.IDLE`` at 1, or reads ``BATCHES`` after each
-  clear to find a batch that finished meanwhile.
+  sets its bit. A driver may clear ``BATCH_DONE`` while batches run.
+- A ``COMMIT`` written while the core alone is in reset takes effect as the
+  core leaves reset. A core reset still clears the current column, so
+  ``COMMIT`` must be written again after every core reset, during it or
+  after it, before batches are sent.
+- Every batch is processed once. Revision 0 and revision 1 could take a
+  sorted batch twice while four earlier batches waited at the output, and
+  then read lines that no batch held.
 
-Revision 1 also carries 24 clusters of spare cells for later metal-only
-changes, spread over the standard-cell area so that every point of it lies
-within 37.4 um of one. Each cluster holds two INVx1, two BUFx2, two NAND2x1,
-two NOR2x1, an AOI21x1, an OAI21x1 and two SDFHx1 (RVT), with every input and
-the flops' clock tied low by the cluster's TIELOx1. The instances are named
-``spare_c00_*`` to ``spare_c23_*``, are dont_touch and lie on no scan chain.
-``views/rev1/spare_cells.txt`` lists every one with its cell and place.
-
-The new register lengthens scan chain 0 to 795 flops, so that it returns the
-complement of what was shifted in. The other chains are as listed in section
-Scan, and a full load still takes 795 shift cycles.
+Both layouts have the 1.2 GHz grade's grid inside the block (section The
+1.2 GHz grade, Supplies and power). They carry no spare cells. Their clock
+trees reach up to 363 ps of insertion at SS, beyond the 350 ps that the
+fabric's side of the root is matched to (section Known limits). Their scan chains are stitched on their own netlists, so the lengths
+come from the chain trace of each layout (*Runs*, runs 10 and 11).
 
 Known limits
 ------------
 
+- Revision 2's clock trees reach 363.2 ps (run 10) and 362.6 ps (run 11)
+  of greatest ``clk`` insertion at SS against the 350 ps of the fabric's side
+  of the root (own clock-tree check). The constraints take the fabric lag
+  from the mean arrival at the ``rd_`` port registers, so port timing holds
+  as signed off.
 - The SRAMs have typical timing and power views only. Every figure and model
   arc through a macro rests on them and is an estimate, with the macros'
   delays derated by 10% in every mode.

@@ -709,7 +709,7 @@ the 1.2 GHz grade, so ``make gds-rev2`` is ``make REVISION=2 gds`` and
    * - Flow settings (layer RC, extraction rules, die, M5 strap pitch)
      - ``flow/grade_1067.tcl``
      - ``flow/grade_1067.tcl`` with the kit update's RC and rules, the
-       base's die, and the 1.2 GHz grade's grid and clock settings
+       base's die, and the 1.2 GHz grade's grid
      - ``flow/grade_9600.tcl``
    * - Constraints
      - ``constraints/func.sdc``
@@ -906,11 +906,10 @@ laid out on the kit update from the start in the base's die, with every pin
 where the base has it. Both grades take the 1.2 GHz grade's grid inside the
 block, with the base's M9 straps, supply pins and feed points, because the
 1.067 GHz layout with the base's grid drew 2.67% on ``VSS`` in the flow's
-analysis. Both build their clock trees from SLVT buffers, with fine gates as
-ICGx5 in LVT kept at that size through repair, because with the base's
-settings the trees came out a level deeper and reached 363 ps of insertion at
-SS against 350 ps (*Runs*, runs 10 and 11). The kit update bans neither
-cell. Each grade takes the ECO stage's last repairs on its routed database.
+analysis. The clock trees are built as the base's. They come out a level
+deeper than the base's and reach 363 ps of insertion at SS against 350 ps,
+a target that stays open (*Runs*, runs 10 and 11). Each grade takes the ECO
+stage's last repairs on its routed database.
 The sign-off configurations hold ports, pins and outline to the base's
 layout.
 
