@@ -217,8 +217,10 @@ except the synchronizer stages. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]`` and stays in one clock domain. Each scan flop passes its
 inverted output to the next, so a chain of odd length returns the complement
 of what was shifted in. The lengths below are the chain trace of the
-floorplan check on run 5. The scan shift simulation passed a pattern through
-every chain of run 5 and of the ECO layout.
+floorplan check on run 10, revision 2 at 1.067 GHz, and the scan shift
+simulation passed a pattern through every chain of it. Each layout's chains
+are stitched on its own netlist, so the other layouts differ in which chains
+hold 794 flops (*Runs*).
 
 .. list-table::
    :header-rows: 1
@@ -227,11 +229,11 @@ every chain of run 5 and of the ECO layout.
      - Clock
      - Flops each
      - ``scan_out`` gives
-   * - 0, 1, 3, 5, 7, 9, 11, 13, 15, 17, 19, 21
+   * - 0, 2, 4, 6, 8, 10, 12, 14, 16, 18, 20
      - ``clk``
      - 794
      - the input
-   * - 2, 4, 6, 8, 10, 12, 14, 16, 18, 20, 22
+   * - 1, 3, 5, 7, 9, 11, 13, 15, 17, 19, 21, 22
      - ``clk``
      - 795
      - the complement
@@ -240,7 +242,7 @@ every chain of run 5 and of the ECO layout.
      - 117
      - the complement
 
-The chains hold 18,390 flops. A full load takes 795 shift cycles, 7.95 us
+The chains hold 18,391 flops. A full load takes 795 shift cycles, 7.95 us
 at 10 ns.
 
 Supplies and power

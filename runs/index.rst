@@ -6,7 +6,8 @@ run 6 and at 0.833 ns (the 1.2 GHz grade, on the kit update's RC) from run 7.
 Slacks are at SS for setup and at FF for hold, in ps. Area is the
 standard-cell and macro area in um2. A run with a record of its own is named
 in the last column. Run 9 is revision 1, a functional ECO on run 6's routed database, timed
-with the kit update's extraction rules. Run 5 rebuilt from an empty build folder at commit b46ea06 matched
+with the kit update's extraction rules. Runs 10 and 11 are revision 2, new layouts on the kit
+update at 0.937 ns and 0.833 ns. Run 5 rebuilt from an empty build folder at commit b46ea06 matched
 its DEF line for line, and is the base of the ECO. Run 6 is timed with the kit update's
 extraction rules (wire capacitance raised by 12% on M1 to M4 and 6% on M5 to M7). With the
 grades' shared constraint text and flow settings (commit 5a255dd), run 5 again rebuilt to the
@@ -148,3 +149,44 @@ folder's builds), and in a clean clone of commit 50ed801 runs 5, 6, 8 and 9 like
      - 0
      - n/a
      - ``r09_rev1.rst``
+   * - 10 (revision 2, 1.067 GHz)
+     - 5ab380f with ``eco/rev1`` and ``eco/rev2`` patches (37e9d2a), flow at
+       4b0e534
+     - placement
+     - -45.0
+     - -1.06
+     - +1.3
+     - n/a
+     - n/a
+     - 32,665
+     - ``r10_rev2.rst``
+   * - 10 (revision 2, 1.067 GHz)
+     - same
+     - ECO stage, extracted with the kit update's rules
+     - +30.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - n/a
+     - ``r10_rev2.rst``
+   * - 11 (revision 2, 1.2 GHz)
+     - same
+     - placement
+     - -24.3
+     - -0.05
+     - -0.5
+     - n/a
+     - n/a
+     - 32,772
+     - ``r10_rev2.rst``
+   * - 11 (revision 2, 1.2 GHz)
+     - same
+     - ECO stage, extracted with the kit update's rules
+     - +28.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - n/a
+     - ``r10_rev2.rst``
