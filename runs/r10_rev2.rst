@@ -145,4 +145,38 @@ Sign-off
 --------
 
 The whole sign-off runs of both configurations, with their figures recorded,
-went on the layouts of commit 64a9880.
+went on the layouts of commit 64a9880, six jobs each, side by side
+(``runs/signoff_rev2.txt``, ``runs/signoff_9600_rev2.txt``). Both gave
+SIGNOFF PASS with 30 checks passed, ``frozen`` holding ports, pins and
+outline to run 5, and ``rebuilt`` the committed views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 10, 1.067 GHz
+     - Run 11, 1.2 GHz
+   * - Setup at SS, hold at FF
+     - +40.7 ps, +6.9 ps
+     - +33.6 ps, +7.0 ps
+   * - Clock skew, mean ``clk`` arrival at SS
+     - 46.0 ps, 340.7 ps
+     - 29.5 ps, 351.0 ps
+   * - IR drop, worse rail
+     - 1.08% (6.8 mV)
+     - 1.21% (7.6 mV)
+   * - Power on the workload at SS
+     - 106.0 mW
+     - 119.5 mW
+   * - Timed endpoints
+     - 106,934
+     - 106,934
+   * - Mutants, all and control
+     - 100%, 100%
+     - 100%, 100%
+
+The own checks (``runs/checks_rev2.txt``, ``runs/checks_9600_rev2.txt``)
+pass on both but the clock tree's insertion bar: idle power 9.26% and 10.24%
+of the workload's, SLVT 3.74% and 7.75%, gated flops 98.74%, 24 chains with
+the longest 3.75% over the mean and shift simulation passing, and the
+four-state reset passing on revision 2's RTL and each netlist.
