@@ -282,11 +282,15 @@ the drop below no longer holds.
      - 1.86%
      - 2.35% (14.8 mV)
      - 2.5%
+   * - ``rev2`` (run 10, the 1.2 GHz grade's grid), worse rail
+     - 1.08% (6.8 mV)
+     -
+     - 2.5%
 
 The drop is taken with ideal supplies at the bump points and rests on the
 SRAM power figures, so it is an estimate. The drop of the chip's own
-network to the bumps adds to it, and on run 5 only 0.16% of the 2.5% is
-left for that.
+network to the bumps adds to it. On run 5 only 0.16% of the 2.5% is left
+for that, and on run 10 1.42%.
 
 For the IR analysis each fakeram_256x128 dissipates 3.5 mW and each
 fakeram7_64x256 3.0 mW, 47.0 mW for the 14 macros, as the specification's
@@ -410,10 +414,11 @@ stays at 10 ns. The fabric's side of the read port keeps its insertion delay
 of 350 ps, and the constraints add the lag of the grade's tree to the
 ``rd_`` ports as in the 1.067 GHz grade.
 
-On run 8 the mean insertion at SS is 320.9 ps for ``clk`` and 315.1 ps for
-``ctrl_clk`` (own clock-tree check on the ECO's database). The 684 registers
-of the ``rd_`` port see ``clk`` 310.5 ps after the pin, so the fabric lag is
-39.5 ps, and the written constraints carry 413.5 ps on the ``rd_`` inputs.
+On run 11 the mean insertion at SS is 348.8 ps for ``clk`` and 327.0 ps for
+``ctrl_clk`` (own clock-tree check on the ECO stage's database). The 682
+registers of the ``rd_`` port see ``clk`` 328.5 ps after the pin in the
+flow's estimate, so the fabric lag is 21.5 ps, and the written constraints
+carry 395.5 ps on the ``rd_`` inputs.
 
 Each port keeps the share of its cycle that the 1.067 GHz grade gives the
 block across the interface (*Implementation plan*, section Port budgets of
@@ -470,15 +475,15 @@ same way, the block is estimated at about 118.7 mW on the workload
 (*Implementation plan*, section IR budget). These are estimates, and the analysis takes
 ideal supplies at the bump points as in the 1.067 GHz grade.
 
-On run 8 the whole sign-off run of the grade reads 0.93% (5.9 mV) on
-``VDD`` and 1.21% (7.6 mV) on ``VSS`` for 119 mW, which leaves 1.29% of the
-2.5% for the chip's own network to the bumps. With the 1.067 GHz grade's
+On run 11 the whole sign-off run of the grade reads 1.21% (7.6 mV) on the
+worse rail for 119.5 mW, which leaves 1.29% of the 2.5% for the chip's own
+network to the bumps. With the 1.067 GHz grade's
 grid, run 7 had read 1.78% and 2.64%, the worst at the east SRAM of the view
 bank (*Runs*, runs 7 and 8).
 
-On run 8 the block takes 119.2 mW on the workload at SS (sign-off power,
-with the stated SRAM figures). Its standard cells take 23.1 mW on the
-workload and 2.0 mW idle (8.64%, own idle-power check).
+On run 11 the block takes 119.5 mW on the workload at SS (sign-off power,
+with the stated SRAM figures). Its standard cells take 23.5 mW on the
+workload and 2.4 mW idle (10.24%, own idle-power check).
 
 Views
 ~~~~~
