@@ -417,13 +417,13 @@ the first edge keeps the old column. A write to ``CONTROL.ENABLE`` acts on
 The current column is a core register. A core reset clears it to 0, so
 batches use a zero column until a commit takes effect, and software must
 write ``COMMIT`` again after a core reset, or during it, before it sends
-batches. A commit that reaches the core while the core is in reset,
-including one whose write is taken during the reset or just before it, is
-answered OKAY as usual and takes effect when the core leaves reset, before
-the first row ID beat can be accepted. It loads the pending column as it
-stands then, so a base register written after the ``COMMIT`` but before the
-core leaves reset is included. The first batch after the reset reads that
-column.
+batches. A commit whose ``csr_bvalid`` rises from the first ``clk`` edge
+after ``rst_n`` falls until the core leaves reset is answered OKAY as usual
+and takes effect when the core leaves reset, before the first row ID beat can
+be accepted. It loads the pending column as it stands then, so a base
+register written after the ``COMMIT`` but before the core leaves reset is
+included. The first batch after the reset reads that column. A commit whose
+``csr_bvalid`` rose earlier is cleared with the current column.
 
 Every read returns the register as it stood before the ``ctrl_clk`` edge at
 which its address is accepted. ``BATCHES`` counts a batch at the edge at
@@ -625,16 +625,17 @@ Resets
      - Every batch, read tag, view and data beat in flight is dropped. The
        current column is cleared to 0, and the ``STATUS`` error and done
        bits, ``BATCHES`` and ``ROWS`` are cleared. The pending column,
-       ``CONTROL`` and ``IRQ_ENABLE`` are kept. A commit that reaches the
-       core during the reset takes effect as the core leaves it (section
-       Registers).
+       ``CONTROL`` and ``IRQ_ENABLE`` are kept. A commit taken during the
+       reset takes effect as the core leaves it (section Registers).
    * - ``ctrl_rst_n``
      - 8 ``ctrl_clk`` cycles
      - ``CONTROL``, ``IRQ_ENABLE`` and the pending column are cleared, so
        ``rid_tready`` falls. A transfer under way on ``csr_`` is dropped.
        A ``COMMIT`` whose write was taken before the reset reaches the
-       control logic still takes effect, and only its response is dropped.
-       Batches in flight finish with the column that they started with.
+       control logic still takes effect, and only its response is dropped,
+       but one held through a core reset is dropped: the current column
+       stays 0 until the next ``COMMIT``. Batches in flight finish with the
+       column that they started with.
 
 Each reset reaches the logic on the third rising edge of its clock after it
 falls, and the logic leaves reset after the fourth rising edge after it rises.

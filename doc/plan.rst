@@ -202,7 +202,9 @@ data beat with its batch parity. ``batch_done`` pulses once a batch's last
 view has been accepted and its last data beat taken. The sorter's batch
 handover also pushes ``batch_count`` into the reorder buffer's size queue,
 which holds four batches until their last view beat has left. While it is
-full, the next sorted batch waits in the sorter and is not handed over.
+full, the next sorted batch waits in the sorter and is not handed over. The
+offset fetcher's batch valid is qualified as the sorter's ready is, so the
+sorter, the offset fetcher and the size queue take a batch at one edge.
 
 The reorder buffer takes a data beat only while its parity equals that of the
 batch being drained and that batch's ``batch_done`` has not yet arrived. One
@@ -364,9 +366,12 @@ timed as synchronous. A signal from ``clk`` to ``ctrl_clk`` is a level or is
 held for two ``clk`` cycles, so that exactly one ``ctrl_clk`` edge sees it.
 The ``COMMIT`` and ``STATUS`` clear pulses last one ``ctrl_clk`` cycle, two
 ``clk`` cycles. A commit acts the same at both edges, and a clear acts only
-at the first (section The fix). A ``COMMIT`` that reaches the core while its
-reset is asserted takes effect as the core leaves reset, before the first
-row ID beat can be accepted.
+at the first (section The fix). ``csr_block`` holds the ``COMMIT`` pulse
+while the core's synchronized reset is asserted (a level of the ``clk``
+domain, read directly since the clocks are synchronous), so a ``COMMIT``
+taken while the core is in reset takes effect at the first ``clk`` edge after
+the core leaves reset, before the first row ID beat can be accepted. A
+control reset clears a held pulse.
 
 Each reset is asserted asynchronously and released by a two-stage
 synchronizer in its own domain, followed by two plain register stages so that
@@ -862,37 +867,11 @@ change 0.436% (*Runs*, run 9).
 Revision 2
 ----------
 
-Revision 2 repairs two faults that revision 1 and the 1.2 GHz grade's
-revision 0 share, and both grades are laid out anew from it.
-
-The faults
-~~~~~~~~~~
-
-The sorter hands each sorted batch to the offset fetcher and to the reorder
-buffer's size queue. The sorter saw the handover only while the size queue
-had room, but the offset fetcher took the batch whenever it was free. With
-four batches waiting at the output (one slow batch and three empty ones),
-the offset fetcher took the fifth batch while the sorter kept presenting it.
-When it finished, it took the same batch again and read its fetch pair after
-the sorter had reused it, so it issued reads of lines that no batch held and
-the size queue no longer matched the batches. In revision 2 the offset
-fetcher's valid is qualified as the sorter's ready is, so both receivers take
-a batch at the same edge. The other handshakes that the RTL splits between
-two receivers or two senders (the AR slot, the line-buffer banks, the
-compactor's queue, the output merge, the control port's AW and W channels)
-already complete on both sides at one edge.
-
-``csr_block`` sent the ``COMMIT`` pulse to the core for one ``ctrl_clk``
-cycle whether or not the core was in reset, and the core's column register
-ignores it in reset. A ``COMMIT`` written while the core alone was in reset
-was answered and lost, and the engine then read a zero column. In revision 2
-``csr_block`` holds the pulse while the core's synchronized reset is
-asserted (a level of the ``clk`` domain, read directly since the clocks are
-synchronous), so the column is loaded at the first ``clk`` edge after the
-core leaves reset. A core reset still clears the current column.
-
-``ID`` reads 0x47450102. Nothing else changes at the ports or registers
-(*Interface*, sections Registers, Resets and Revisions).
+Revision 2 changes the batch handover (section Compactor to reorder
+buffer) and holds a ``COMMIT`` through a core reset (section Clocks, resets
+and modes). ``ID`` reads 0x47450102. What software must know of each
+revision is in the *Interface*, section Revisions. Both grades are laid out
+anew from revision 2.
 
 The build
 ~~~~~~~~~
