@@ -21,12 +21,12 @@ foreach name $coarse_gates {
 }
 
 # The x1 gates of synthesis left the tree at 370 ps of insertion: coarse gates as ICGx5 in LVT and
-# fine gates as ICGx3 bring it to about 325 ps at SS.
+# fine gates as ICGx3 (in the grade's flavour) bring it to about 325 ps at SS.
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
         continue
     }
-    set size [expr {[$inst getName] in $coarse_gates ? "ICGx5_ASAP7_75t_L" : "ICGx3_ASAP7_75t_R"}]
+    set size [expr {[$inst getName] in $coarse_gates ? "ICGx5_ASAP7_75t_L" : $grade_fine_gate}]
     $inst swapMaster [[ord::get_db] findMaster $size]
 }
 detailed_placement
@@ -52,8 +52,7 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $grade_tree_buffers \
     -max_skew 60 -apply_ndr none
 assign_ndr -ndr clock_double -all_clocks
 
@@ -212,6 +211,16 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
+
+# Setup repair can size fine gates down to delay the registers behind them, which adds to the
+# greatest insertion, so a grade can keep every gate at the size that the tree builder gave it.
+if {$grade_keep_clock_gates} {
+    foreach inst [$block getInsts] {
+        if {[string match ICGx* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+        }
+    }
+}
 
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 15

@@ -16,11 +16,17 @@ set grade_m8_width 1.6
 set grade_m8_pitch 10.8
 set grade_sram_m5_pitch 5.4
 
+# clock tree: buffers in LVT up to BUFx16f, fine gates as ICGx3 in RVT, and gates left to the
+# repairs' sizing
+set grade_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set grade_fine_gate ICGx3_ASAP7_75t_R
+set grade_keep_clock_gates 0
+
 # Revision 2 is laid out on the late kit update from the start, as the 1.2 GHz grade is, and in
 # the base's die, so that every pin stays where the base has it. Its first layout with the base's
 # grid drew 16.8 mV on VSS in the flow's analysis (2.67% against 2.5%), so it takes the 1.2 GHz
 # grade's grid inside the block, which took that grade from 2.64% to 1.21% with the same M9
-# straps, supply pins and feed points.
+# straps, supply pins and feed points. It takes that grade's clock settings too (grade_9600.tcl).
 if {[info exists ::env(REVISION)] && $::env(REVISION) eq "2"} {
     set grade_layer_rc $::env(KIT_DIR)/layer_rc_update.tcl
     set grade_rcx_rules $::env(KIT_DIR)/rcx_update.rules
@@ -29,4 +35,7 @@ if {[info exists ::env(REVISION)] && $::env(REVISION) eq "2"} {
     set grade_m8_width 2.0
     set grade_m8_pitch 6.0
     set grade_sram_m5_pitch 2.7
+    set grade_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+    set grade_fine_gate ICGx3_ASAP7_75t_L
+    set grade_keep_clock_gates 1
 }
