@@ -189,7 +189,7 @@ dict for {name inst} $sinks {
 }
 
 set setup_margin 10
-set hold_margin 5
+set hold_margin $grade_eco_hold_margin
 if {[sta::worst_slack -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -sequence sizeup,vt_swap -skip_pin_swap -skip_gate_cloning
 }

@@ -22,6 +22,9 @@ set grade_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L B
 set grade_fine_gate ICGx3_ASAP7_75t_R
 set grade_keep_clock_gates 0
 
+# hold margin of the ECO stage's delay buffers, on its own extraction
+set grade_eco_hold_margin 5
+
 # Revision 2 is laid out on the late kit update from the start, as the 1.2 GHz grade is, and in
 # the base's die, so that every pin stays where the base has it. Its first layout with the base's
 # grid drew 16.8 mV on VSS in the flow's analysis (2.67% against 2.5%), so it takes the 1.2 GHz
@@ -38,4 +41,8 @@ if {[info exists ::env(REVISION)] && $::env(REVISION) eq "2"} {
     set grade_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
     set grade_fine_gate ICGx3_ASAP7_75t_L
     set grade_keep_clock_gates 1
+    # sign-off read up to 8.9 ps less hold than the ECO stage on ends whose launch and capture
+    # hang on different branches of this tree (u_offset.line_register[28]/SI: +7.0 ps in the
+    # stage, -1.9 ps in sign-off)
+    set grade_eco_hold_margin 12
 }

@@ -36,3 +36,6 @@ set grade_sram_m5_pitch 2.7
 set grade_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set grade_fine_gate ICGx3_ASAP7_75t_L
 set grade_keep_clock_gates 1
+
+# hold margin of the ECO stage's delay buffers, on its own extraction
+set grade_eco_hold_margin 5
