@@ -7,7 +7,8 @@ Slacks are at SS for setup and at FF for hold, in ps. Area is the
 standard-cell and macro area in um2. A run with a record of its own is named
 in the last column. Run 9 is revision 1, a functional ECO on run 6's routed database, timed
 with the kit update's extraction rules. Runs 10 and 11 are revision 2, new layouts on the kit
-update at 0.937 ns and 0.833 ns. Run 5 rebuilt from an empty build folder at commit b46ea06 matched
+update at 0.937 ns and 0.833 ns, and runs 12 and 13 the same with revision 2's clock-tree
+settings, the delivered layouts. Run 5 rebuilt from an empty build folder at commit b46ea06 matched
 its DEF line for line, and is the base of the ECO. Run 6 is timed with the kit update's
 extraction rules (wire capacitance raised by 12% on M1 to M4 and 6% on M5 to M7). With the
 grades' shared constraint text and flow settings (commit 5a255dd), run 5 again rebuilt to the
@@ -190,3 +191,23 @@ folder's builds), and in a clean clone of commit 50ed801 runs 5, 6, 8 and 9 like
      - 0
      - n/a
      - ``r10_rev2.rst``
+   * - 12 (revision 2, 1.067 GHz)
+     - as run 10, flow at e410a3f (run 10's placement)
+     - ECO stage, extracted with the kit update's rules
+     - +15.2
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - n/a
+     - ``r12_clock.rst``
+   * - 13 (revision 2, 1.2 GHz)
+     - as run 11, flow at a295d59 (run 11's placement)
+     - ECO stage, extracted with the kit update's rules
+     - +28.4
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - n/a
+     - ``r12_clock.rst``

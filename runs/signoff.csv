@@ -27,20 +27,20 @@ gather_engine_9600,bench_read_tags,48
 gather_engine_9600,bench_rows_per_kcycle,242
 gather_engine_9600,bench_steady_end_ns,16225
 gather_engine_9600,bench_steady_start_ns,5662
-gather_engine_9600,cell_area_um2,13258
+gather_engine_9600,cell_area_um2,13299.4
 gather_engine_9600,core_area_um2,58772.7
 gather_engine_9600,die_area_um2,60915.6
 gather_engine_9600,excepted_endpoints,16
 gather_engine_9600,exceptions,5
-gather_engine_9600,hold_slack_ns,0.00701
+gather_engine_9600,hold_slack_ns,0.005595
 gather_engine_9600,max_delays_ns,0.833
 gather_engine_9600,period_ns,0.833
-gather_engine_9600,power_mw,119.523
+gather_engine_9600,power_mw,120.197
 gather_engine_9600,rows_per_kcycle_at_64_tags,322.667
-gather_engine_9600,setup_slack_ns,0.033639
+gather_engine_9600,setup_slack_ns,0.039128
 gather_engine_9600,synth_cells,63519
 gather_engine_9600,timed_endpoints,106934
-gather_engine_9600,wire_length_um,888232
+gather_engine_9600,wire_length_um,892448
 gather_engine_eco,bench_cycles,23772
 gather_engine_eco,bench_idle_end_ns,3209
 gather_engine_eco,bench_idle_start_ns,389
@@ -92,17 +92,17 @@ gather_engine_rev2,bench_read_tags,48
 gather_engine_rev2,bench_rows_per_kcycle,242
 gather_engine_rev2,bench_steady_end_ns,18251
 gather_engine_rev2,bench_steady_start_ns,6369
-gather_engine_rev2,cell_area_um2,13182.1
+gather_engine_rev2,cell_area_um2,13093
 gather_engine_rev2,core_area_um2,58772.7
 gather_engine_rev2,die_area_um2,60915.6
 gather_engine_rev2,excepted_endpoints,16
 gather_engine_rev2,exceptions,5
-gather_engine_rev2,hold_slack_ns,0.006914
+gather_engine_rev2,hold_slack_ns,0.003371
 gather_engine_rev2,max_delays_ns,0.937
 gather_engine_rev2,period_ns,0.937
-gather_engine_rev2,power_mw,105.991
+gather_engine_rev2,power_mw,105.804
 gather_engine_rev2,rows_per_kcycle_at_64_tags,322.667
-gather_engine_rev2,setup_slack_ns,0.040711
+gather_engine_rev2,setup_slack_ns,0.023082
 gather_engine_rev2,synth_cells,62213
 gather_engine_rev2,timed_endpoints,106934
-gather_engine_rev2,wire_length_um,906576
+gather_engine_rev2,wire_length_um,900716
