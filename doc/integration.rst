@@ -217,7 +217,7 @@ except the synchronizer stages. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]`` and stays in one clock domain. Each scan flop passes its
 inverted output to the next, so a chain of odd length returns the complement
 of what was shifted in. The lengths below are the chain trace of the
-floorplan check on run 10, revision 2 at 1.067 GHz, and the scan shift
+floorplan check on run 12, revision 2 at 1.067 GHz, and the scan shift
 simulation passed a pattern through every chain of it. Each layout's chains
 are stitched on its own netlist, so the other layouts differ in which chains
 hold 794 flops (*Runs*).
@@ -282,7 +282,7 @@ the drop below no longer holds.
      - 1.86%
      - 2.35% (14.8 mV)
      - 2.5%
-   * - ``rev2`` (run 10, the 1.2 GHz grade's grid), worse rail
+   * - ``rev2`` (run 12, the 1.2 GHz grade's grid), worse rail
      - 1.08% (6.8 mV)
      -
      - 2.5%
@@ -290,7 +290,7 @@ the drop below no longer holds.
 The drop is taken with ideal supplies at the bump points and rests on the
 SRAM power figures, so it is an estimate. The drop of the chip's own
 network to the bumps adds to it. On run 5 only 0.16% of the 2.5% is left
-for that, and on run 10 1.42%.
+for that, and on run 12 1.42%.
 
 For the IR analysis each fakeram_256x128 dissipates 3.5 mW and each
 fakeram7_64x256 3.0 mW, 47.0 mW for the 14 macros, as the specification's
@@ -398,8 +398,8 @@ The 1.2 GHz grade
 
 ``gather_engine_9600`` is the same RTL built for the fabric clock of
 LPDDR5X-9600, with its own synthesis and layout on the kit as the late kit
-update left it (layout run 8). Its last repairs are made by the ECO stage on
-its routed database, and its views come from that database. The outline, the pins with their edges and
+update left it (revision 2, layout run 13). Its last repairs are made by the
+ECO stage on its routed database, and its views come from that database. The outline, the pins with their edges and
 layers, the supply pins, the bump feed points, the resets, the registers and
 the programming sequence are those of the 1.067 GHz grade. ``ID`` and
 ``CAPABILITY`` read the same in both grades, so software cannot tell them
@@ -414,11 +414,11 @@ stays at 10 ns. The fabric's side of the read port keeps its insertion delay
 of 350 ps, and the constraints add the lag of the grade's tree to the
 ``rd_`` ports as in the 1.067 GHz grade.
 
-On run 11 the mean insertion at SS is 348.8 ps for ``clk`` and 327.0 ps for
-``ctrl_clk`` (own clock-tree check on the ECO stage's database). The 682
-registers of the ``rd_`` port see ``clk`` 328.5 ps after the pin in the
-flow's estimate, so the fabric lag is 21.5 ps, and the written constraints
-carry 395.5 ps on the ``rd_`` inputs.
+On run 13 the mean insertion at SS is 303.7 ps for ``clk`` and 301.4 ps for
+``ctrl_clk``, and the greatest 322.8 ps for ``clk`` (own clock-tree check on
+the ECO stage's database). The 682 registers of the ``rd_`` port see ``clk``
+285.5 ps after the pin in the flow's estimate, so the fabric lag is 64.5 ps,
+and the written constraints carry 438.5 ps on the ``rd_`` inputs.
 
 Each port keeps the share of its cycle that the 1.067 GHz grade gives the
 block across the interface (*Implementation plan*, section Port budgets of
@@ -475,15 +475,15 @@ same way, the block is estimated at about 118.7 mW on the workload
 (*Implementation plan*, section IR budget). These are estimates, and the analysis takes
 ideal supplies at the bump points as in the 1.067 GHz grade.
 
-On run 11 the whole sign-off run of the grade reads 1.21% (7.6 mV) on the
-worse rail for 119.5 mW, which leaves 1.29% of the 2.5% for the chip's own
+On run 13 the whole sign-off run of the grade reads 1.21% (7.6 mV) on the
+worse rail for 120.2 mW, which leaves 1.29% of the 2.5% for the chip's own
 network to the bumps. With the 1.067 GHz grade's
 grid, run 7 had read 1.78% and 2.64%, the worst at the east SRAM of the view
 bank (*Runs*, runs 7 and 8).
 
-On run 11 the block takes 119.5 mW on the workload at SS (sign-off power,
-with the stated SRAM figures). Its standard cells take 23.5 mW on the
-workload and 2.4 mW idle (10.24%, own idle-power check).
+On run 13 the block takes 120.2 mW on the workload at SS (sign-off power,
+with the stated SRAM figures). Its standard cells take 24.2 mW on the
+workload and 2.6 mW idle (10.59%, own idle-power check).
 
 Views
 ~~~~~
@@ -499,8 +499,8 @@ clock tree delay.
 Revision 2
 ----------
 
-Both grades are delivered as revision 2: layout run 10 at 1.067 GHz
-(``gather_engine_rev2``, views in ``views/rev2/``) and layout run 11 at
+Both grades are delivered as revision 2: layout run 12 at 1.067 GHz
+(``gather_engine_rev2``, views in ``views/rev2/``) and layout run 13 at
 1.2 GHz (``gather_engine_9600``, views in ``views/9600/``). Each has the
 outline, pins, supply pins and bump feed points of the base, so that either
 drops into the same place on the chip. For software revision 2 differs from
@@ -511,28 +511,26 @@ Revisions):
 - A write of 1s to ``STATUS`` bits 4:1 clears them at one ``clk`` edge, one
   cycle after ``csr_bvalid`` rises, and an event at that edge or any other
   sets its bit. A driver may clear ``BATCH_DONE`` while batches run.
-- A ``COMMIT`` written while the core alone is in reset takes effect as the
-  core leaves reset. A core reset still clears the current column, so
-  ``COMMIT`` must be written again after every core reset, during it or
-  after it, before batches are sent.
+- A ``COMMIT`` whose ``csr_bvalid`` rises from the first ``clk`` edge after
+  ``rst_n`` falls until the core leaves reset takes effect as the core leaves
+  reset, and a control reset drops such a held ``COMMIT`` (*Interface*,
+  sections Registers and Resets). A core reset still clears the current
+  column, so ``COMMIT`` must be written again after every core reset, during
+  it or after it, before batches are sent.
 - Every batch is processed once. Revision 0 and revision 1 could take a
   sorted batch twice while four earlier batches waited at the output, and
   then read lines that no batch held.
 
 Both layouts have the 1.2 GHz grade's grid inside the block (section The
 1.2 GHz grade, Supplies and power). They carry no spare cells. Their clock
-trees reach up to 363 ps of insertion at SS, beyond the 350 ps that the
-fabric's side of the root is matched to (section Known limits). Their scan chains are stitched on their own netlists, so the lengths
-come from the chain trace of each layout (*Runs*, runs 10 and 11).
+trees stay within the 350 ps of insertion at SS that the fabric's side of the
+root is matched to. Their scan chains are stitched on their own netlists, so
+the lengths come from the chain trace of each layout (*Runs*, runs 12 and
+13).
 
 Known limits
 ------------
 
-- Revision 2's clock trees reach 363.2 ps (run 10) and 362.6 ps (run 11)
-  of greatest ``clk`` insertion at SS against the 350 ps of the fabric's side
-  of the root (own clock-tree check). The constraints take the fabric lag
-  from the mean arrival at the ``rd_`` port registers, so port timing holds
-  as signed off.
 - The SRAMs have typical timing and power views only. Every figure and model
   arc through a macro rests on them and is an estimate, with the macros'
   delays derated by 10% in every mode.

@@ -242,6 +242,17 @@ sign-off, not as a sink. Each latency is the rising-edge arrival midway
 between the early and late arrival, so that the OCV derates cancel, with the
 parasitics extracted from the routed layout, via resistance included.
 
+The tree is built of LVT buffers, with the two coarse gates as ICGx5 in LVT.
+The SRAMs' clock pins get branches of their own, delayed until they see the
+clock no more than 15 ps before the registers' mean arrival, and ``ctrl_clk``
+is delayed at its root until its mean arrival is within 15 ps of ``clk``'s. In
+revision 0 the tree's buffers go up to BUFx16f and the fine gates are ICGx3
+in RVT, which the repairs may size. In revision 2, laid out on the kit
+update's RC, the buffers go up to BUFx24 and the fine gates are ICGx3 in LVT,
+and every gate keeps the size that the tree builder gave it, so that the
+sort gate's branch, the longest from the ``clk`` pin, stays within the
+350 ps of insertion at SS (*Runs*, runs 12 and 13).
+
 Memories
 --------
 
@@ -885,10 +896,8 @@ laid out on the kit update from the start in the base's die, with every pin
 where the base has it. Both grades take the 1.2 GHz grade's grid inside the
 block, with the base's M9 straps, supply pins and feed points, because the
 1.067 GHz layout with the base's grid drew 2.67% on ``VSS`` in the flow's
-analysis. The clock trees are built as the base's. They come out a level
-deeper than the base's and reach 363 ps of insertion at SS against 350 ps,
-a target that stays open (*Runs*, runs 10 and 11). Each grade takes the ECO
-stage's last repairs on its routed database.
+analysis. Both take revision 2's clock-tree settings (section Clock tree).
+Each grade takes the ECO stage's last repairs on its routed database.
 The sign-off configurations hold ports, pins and outline to the base's
 layout.
 
