@@ -96,7 +96,9 @@ buffers off SLVT. With LVT buffers the larger fine gates gave nothing and
 cost setup. The layouts therefore keep the base's clock settings, and the
 target stays open in ``signoff/pending`` with the figures of the first row.
 A tree with fewer levels, from the tree builder's clustering or the coarse
-gates' place, was not tried.
+gates' place, was not tried here. Runs 12 and 13 take these placements with
+revision 2's clock-tree settings, which meet the target
+(``runs/r12_clock.rst``).
 
 The ECO stage met two faults of its own on these layouts, both fixed in
 ``flow/eco.tcl``: an output port among the hold ends (``rd_araddr[5]`` at

@@ -10,7 +10,7 @@ gather_engine,cell_area_um2,13172.4
 gather_engine,core_area_um2,58772.7
 gather_engine,die_area_um2,60915.6
 gather_engine,excepted_endpoints,16
-gather_engine,exceptions,6
+gather_engine,exceptions,5
 gather_engine,hold_slack_ns,0.008037
 gather_engine,max_delays_ns,0.937
 gather_engine,period_ns,0.937
@@ -18,7 +18,7 @@ gather_engine,power_mw,105.44
 gather_engine,rows_per_kcycle_at_64_tags,322.667
 gather_engine,setup_slack_ns,0.048017
 gather_engine,synth_cells,62044
-gather_engine,timed_endpoints,85496
+gather_engine,timed_endpoints,106993
 gather_engine,wire_length_um,881273
 gather_engine_9600,bench_cycles,23772
 gather_engine_9600,bench_idle_end_ns,2853
@@ -53,7 +53,7 @@ gather_engine_eco,core_area_um2,58772.7
 gather_engine_eco,die_area_um2,60915.6
 gather_engine_eco,eco_changed_cells_pct,0.00384374
 gather_engine_eco,excepted_endpoints,16
-gather_engine_eco,exceptions,6
+gather_engine_eco,exceptions,5
 gather_engine_eco,hold_slack_ns,0.008158
 gather_engine_eco,max_delays_ns,0.937
 gather_engine_eco,period_ns,0.937
@@ -61,7 +61,7 @@ gather_engine_eco,power_mw,105.76
 gather_engine_eco,rows_per_kcycle_at_64_tags,322.667
 gather_engine_eco,setup_slack_ns,0.041795
 gather_engine_eco,synth_cells,62044
-gather_engine_eco,timed_endpoints,85496
+gather_engine_eco,timed_endpoints,106993
 gather_engine_eco,wire_length_um,881383
 gather_engine_rev1,bench_cycles,23772
 gather_engine_rev1,bench_idle_end_ns,3209
