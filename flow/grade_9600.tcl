@@ -26,13 +26,11 @@ set grade_m8_width 2.0
 set grade_m8_pitch 6.0
 set grade_sram_m5_pitch 2.7
 
-# Clock tree. The insertion delay at SS is held to 350 ps. The latest branch is the sort gate's,
-# 234 um from the clock pin, whose trunk took three buffers of 27 to 35 ps each and which was
-# one level deeper than the base's. BUFx24 among the tree's buffers drives the long trunks and
-# the upper levels, and the 3,000 fine gates are ICGx3 in LVT rather than RVT; together the tree
-# is 7 to 9 levels deep. Setup repair would size fine gates down to delay the registers behind
-# them, which adds to the greatest insertion, so every gate keeps the size that the tree builder
-# gave it.
+# Clock tree, within 350 ps of insertion at SS. The latest branch is the sort gate's, whose trunk
+# runs 234 um from the clock pin: BUFx24 among the tree's buffers drives the long trunks and the
+# upper levels, and the 3,000 fine gates are ICGx3 in LVT, so the tree is 7 to 9 stages deep.
+# Setup repair would size fine gates down to delay the registers behind them, which adds to the
+# greatest insertion, so every gate keeps the size that the tree builder gave it.
 set grade_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set grade_fine_gate ICGx3_ASAP7_75t_L
 set grade_keep_clock_gates 1
